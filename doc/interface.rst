@@ -124,7 +124,10 @@ descriptor when the descriptor's first beat is decoded, and that copy goes
 into all of the descriptor's fetch requests and its result. A configuration
 write while a request is in flight therefore changes only requests whose
 descriptors are decoded after the write. ``CLEAR`` takes effect in the cycle
-after the beat is accepted.
+after the beat is accepted. An unknown opcode counts one command error at its
+first beat, and a misplaced ``cmd_last`` counts one where it is found. Beats
+that arrive outside a packet, such as the rest of a packet cut by a reset,
+are discarded without being counted.
 
 3.3 Status read
 ---------------
@@ -298,7 +301,7 @@ A status read is answered by one beat with ``res_last`` set.
    ``[31:24]``   kind                ``0x02``
    ``[47:32]``   ``pages_dropped``   page headers dropped, saturating at 65,535
    ``[63:48]``   ``port_waits``      issue cycles lost to page buffer port conflicts, saturating
-   ``[79:64]``   ``accepted``        descriptors decoded, modulo 65,536
+   ``[79:64]``   ``accepted``        whole descriptors decoded, ``L`` = 0 included, modulo 65,536
    ``[95:80]``   ``returned``        results and error responses sent, modulo 65,536
    ``[111:96]``  ``cmd_errors``      packets discarded, saturating
    ``[127:112]`` --                  zero

@@ -143,8 +143,8 @@ with sign ``sv ^ sv_i``. The first value row of a sequence writes
 ``acc = term``. Every later row writes ``acc = (acc >> min(sh, 31)) + term``.
 
 The sum stays below 2, every weight is at most 1 and ``U`` is below 2^17, so
-``|acc|`` stays below 2 x 2 x 480 = 1,920 in its unit, which is less than
-2^11. The accumulator therefore never overflows and needs no saturation or
+``|acc|`` stays below 2 x 2 x 480 = 1,920 times 2^20, which is less than
+2^31. The accumulator therefore never overflows and needs no saturation or
 flag. The result header keeps no saturation bit.
 
 3.5 Normalization
@@ -155,7 +155,7 @@ last key. The normalizer turns each accumulator into BF16:
 
 1. ``a = Lsum >> 15`` when bit 30 of ``Lsum`` is set (``el`` = 0), else
    ``(Lsum << 1) >> 15`` (``el`` = 1), so 2^15 <= ``a`` < 2^16.
-2. ``R = floor(2^32 / a)``, 17 bits.
+2. ``R = floor(2^32 / a)``, 18 bits (2^17 only for ``a`` = 2^15).
 3. For an accumulator ``acc`` of zero the result is ``0x0000``. Otherwise
    ``A = |acc|``, ``p`` is the position of its leading one and ``A16 =
    (A << (30 - p)) >> 15``.

@@ -1,0 +1,333 @@
+#!/usr/bin/env python3
+# =====================================================================
+# gen_cases.py
+# Test vectors for the tile testbench
+# =====================================================================
+
+import argparse
+import filecmp
+import sys
+import tempfile
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import attn_model as model  # noqa: E402
+
+CASES_DIR = ROOT / "tests" / "cases"
+
+# spread of the base-2 scores over a sequence, about +-12 at three sigma
+SCORE_SIGMA = 3.0
+
+# ---------------------------------------------------------------------
+# Random data
+# ---------------------------------------------------------------------
+
+
+def random_codes(rng, shape):
+    """FP8 codes over most of the E4M3 range, subnormals included."""
+    return model.fp8_encode(rng.standard_normal(shape) * 2.0 ** rng.uniform(-3.0, 2.0, shape))
+
+
+def random_sequence(rng, length):
+    pages = model.page_count(length)
+    kscales = []
+    vscales = []
+    for _ in range(pages):
+        key_sign = -1.0 if rng.random() < 0.125 else 1.0
+        value_sign = -1.0 if rng.random() < 0.25 else 1.0
+        kscales.append(model.bf16_from_float(key_sign * 2.0 ** rng.uniform(-1.0, 1.0)))
+        vscales.append(model.bf16_from_float(value_sign * 2.0 ** rng.uniform(-4.0, 4.0)))
+    return model.KvSequence(random_codes(rng, (length, model.DIMS)), random_codes(rng, (length, model.DIMS)),
+                            kscales, vscales)
+
+
+def fit_qscale(rng, query, sequence, length, sign=1.0):
+    """Query scale that gives the base-2 scores a spread of about SCORE_SIGMA.
+
+    The random factor keeps the scores of very short sequences off whole numbers."""
+    if length == 0:
+        return model.bf16_from_float(sign * 0.25)
+    q = model.FP8_VALUE[query]
+    k = model.FP8_VALUE[sequence.keys[:length]]
+    kscale = np.array([model.bf16_value(sequence.kscales[t // model.PAGE_TOKENS]) for t in range(length)])
+    scores = (k @ q) * kscale
+    spread = max(float(np.sqrt(np.mean(scores ** 2))), 1e-3)
+    return model.bf16_from_float(sign * SCORE_SIGMA / spread * 2.0 ** rng.uniform(-0.25, 0.25))
+
+
+def random_descriptor(rng, tag, sequence, handle, length=None):
+    length = sequence.length if length is None else length
+    queries = random_codes(rng, (model.HEADS, model.DIMS))
+    signs = [1.0, 1.0, 1.0, -1.0]
+    qscales = [fit_qscale(rng, queries[h], sequence, length, signs[h]) for h in range(model.HEADS)]
+    return model.Descriptor(tag=tag, length=length, handle=handle, qscales=qscales, queries=queries)
+
+
+class Builder:
+    """Command stream and memory contents of one case."""
+
+    def __init__(self, seed):
+        self.rng = np.random.default_rng(seed)
+        self.commands = []
+        self.memory = {}
+        self.extra_pages = {}
+        self.notes = []
+        self.next_handle = 0x100
+
+    def sequence(self, length, kscale_zero_page=None, vscale_zero_page=None):
+        sequence = random_sequence(self.rng, length)
+        if kscale_zero_page is not None:
+            sequence.kscales[kscale_zero_page] = 0x0000
+        if vscale_zero_page is not None:
+            sequence.vscales[vscale_zero_page] = 0x8000
+        handle = self.next_handle
+        self.next_handle += 0x35
+        self.memory[handle] = sequence
+        return handle, sequence
+
+    def descriptor(self, tag, length, handle=None, **options):
+        if handle is None:
+            handle, sequence = self.sequence(length, **options)
+        else:
+            sequence = self.memory[handle]
+        return random_descriptor(self.rng, tag, sequence, handle, length)
+
+    def add(self, beats):
+        self.commands.extend(beats)
+
+# ---------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------
+
+
+def case_workload(case):
+    case.add(model.config_beats(model.REG_TILE_ID, 0x21))
+    for i, length in enumerate([256, 320, 300, 384, 257, 320]):
+        case.add(model.descriptor_beats(case.descriptor(0x10 + i, length)))
+
+
+def case_single(case):
+    case.add(model.descriptor_beats(case.descriptor(0x01, 200)))
+
+
+def case_short64(case):
+    case.add(model.descriptor_beats(case.descriptor(0x02, 64)))
+
+
+def case_pair_max(case):
+    first = case.descriptor(0x20, 200)
+    first_max = [lane.m for lane in model.compute_result(first, case.memory[first.handle], 0).lanes]
+
+    # align the second sequence's first key with every query, then grow it until its score tops the first max
+    handle, sequence = case.sequence(160)
+    second = random_descriptor(case.rng, 0x21, sequence, handle)
+    key_sign = model.FP8_SIGN[sequence.keys[0]]
+    for h in range(model.HEADS):
+        scale_sign = model.bf16_fields(second.qscales[h])[0] ^ model.bf16_fields(sequence.kscales[0])[0]
+        query = second.queries[h]
+        query[:] = (query & 0x7F) | ((key_sign ^ scale_sign) << 7).astype(np.uint8)
+        query[(query & 0x7F) == 0] = 0
+
+    def first_scores():
+        return [model.score(model.dot(second.queries[h], sequence.keys[0]), second.qscales[h], sequence.kscales[0])
+                for h in range(model.HEADS)]
+
+    while any(s < 256 * (m + 4) for s, m in zip(first_scores(), first_max)):
+        sequence.keys[0] = model.fp8_encode(model.FP8_VALUE[sequence.keys[0]] * 1.25)
+
+    for h, s in enumerate(first_scores()):
+        case.notes.append("head %d: first sequence's max %d, second's first score %.2f" % (h, first_max[h], s / 256))
+
+    case.add(model.descriptor_beats(first))
+    case.add(model.descriptor_beats(second))
+
+
+def case_lengths(case):
+    for i, length in enumerate([0, 1, 64, 65, 257, 1000]):
+        options = {}
+        if length == 1000:
+            options = {"kscale_zero_page": 6, "vscale_zero_page": 9}
+            case.notes.append("L 1000 has key scale +0 on page 6 and value scale -0 on page 9")
+        descriptor = case.descriptor(0x30 + i, length, **options)
+        if length == 1:
+            # a zero query gives T = 0, so Lsum = 2^30 and the reciprocal takes its largest value 2^17
+            descriptor.queries[0] = 0
+            case.notes.append("L 1 has a zero query in head 0, so its Lsum is 2^30 and R is 2^17")
+        case.add(model.descriptor_beats(descriptor))
+    case.add(model.status_read_beats(0x3F))
+
+
+def case_reset_mid(case):
+    first = case.descriptor(0x40, 300)
+    second = case.descriptor(0x41, 300, handle=first.handle)
+    case.add(model.descriptor_beats(first))
+    case.add(model.wait_and_reset(2))
+    case.add(model.descriptor_beats(second))
+    case.add(model.status_read_beats(0x42))
+    case.notes.append("reset after 2 fetch requests of tag 0x40, whose 2 pages must arrive after the reset and are dropped")
+
+
+def case_reset_cmd(case):
+    cut = model.descriptor_beats(case.descriptor(0x50, 128))
+    case.add(cut[:31])
+    case.add(model.reset_now())
+    case.add(cut[31:])
+    case.add(model.descriptor_beats(case.descriptor(0x51, 130)))
+    case.add(model.status_read_beats(0x52))
+    case.notes.append("descriptor tag 0x50 L 128 pages 2 cut by a reset after its beat 30, beats 31 to 65 follow outside a packet")
+
+
+def case_config(case):
+    case.add(model.config_beats(model.REG_TILE_ID, 0x11))
+    case.add(model.descriptor_beats(case.descriptor(0x60, 200)))
+    case.add(model.config_beats(model.REG_TILE_ID, 0x122))
+    case.add(model.descriptor_beats(case.descriptor(0x61, 150)))
+    case.add(model.config_beats(model.REG_CLEAR, 0xFFFFFFFF))
+    case.add(model.config_beats(0x07, 0x33))
+    case.add(model.status_read_beats(0x62))
+    case.notes.append("CLEAR is decoded while both descriptors are in flight, so returned is 2 and accepted 0")
+    case.notes.append("the TILE_ID write carries 0x122, of which only 0x22 is kept, and the write to 0x07 is ignored")
+
+
+def case_errors(case):
+    case.add(model.config_beats(model.REG_TILE_ID, 0x5A))
+
+    # unknown opcode, with two trailing beats outside any packet
+    case.add([model.CommandBeat(model.DIRECTIVE_BEAT, 1, 0, (0x7 << 60) | 0x1234),
+              model.CommandBeat(model.DIRECTIVE_BEAT, 0, 0, 0x5555),
+              model.CommandBeat(model.DIRECTIVE_BEAT, 0, 1, 0xAAAA)])
+
+    # TILE_ID write without cmd_last, which must not take effect
+    bad_write = model.config_beats(model.REG_TILE_ID, 0xA5)[0]
+    bad_write.last = 0
+    case.add([bad_write])
+
+    # descriptor cut short after 40 beats by the next descriptor's first beat
+    case.add(model.descriptor_beats(case.descriptor(0x70, 100))[:40])
+    case.add(model.descriptor_beats(case.descriptor(0x71, 100)))
+    case.add(model.status_read_beats(0x72))
+    case.notes.append("descriptor tag 0x70 L 100 pages 2 cut after its beat 39 by the first beat of tag 0x71")
+    case.notes.append("errors: opcode 0x7 packet, TILE_ID write of 0xa5 without cmd_last, tag 0x70 cut short")
+
+
+def case_drop(case):
+    descriptor = case.descriptor(0x80, 150)
+    wrong_tag = model.sequence_page(case.memory[descriptor.handle], 0x81, 0, 64)
+    bad_data = random_sequence(case.rng, 64)
+    wrong_page = model.sequence_page(bad_data, 0x80, 0, 64)
+    wrong_page[0] = (1, model.page_header(0x80, 3, 64, bad_data.kscales[0], bad_data.vscales[0]))
+    case.extra_pages = {0: [wrong_tag], 2: [wrong_page]}
+    case.add(model.descriptor_beats(descriptor))
+    case.add(model.status_read_beats(0x82))
+    case.notes.append("extra page ahead of request 0: tag 0x81, page 0, count 64 (wrong tag)")
+    case.notes.append("extra page ahead of request 2: tag 0x80, page 3, count 64 (wrong page, page 1 expected)")
+
+
+CASES = [
+    ("workload",  101, case_workload),
+    ("single",    102, case_single),
+    ("short64",   103, case_short64),
+    ("pair_max",  104, case_pair_max),
+    ("lengths",   105, case_lengths),
+    ("reset_mid", 106, case_reset_mid),
+    ("reset_cmd", 107, case_reset_cmd),
+    ("config",    108, case_config),
+    ("errors",    109, case_errors),
+    ("drop",      110, case_drop),
+]
+
+# ---------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------
+
+LAYOUTS = {
+    "cmd.hex": ["[67:66] directive, [65] cmd_first, [64] cmd_last, [63:0] cmd_data",
+                "directive 0 beat, 1 reset after [63:0] more fetch requests, 2 reset now"],
+    "req.hex": ["[63:0] req_data"],
+    "kv.hex":  ["[129] extra page, [128] kv_sop, [127:0] kv_data",
+                "Request i is answered with every page up to and including the i-th",
+                "page whose bit 129 is clear. A page with bit 129 set precedes it."],
+    "res.hex": ["[128] res_last, [127:0] res_data"],
+}
+
+
+def write_hex(path, case_name, description, words, digits):
+    title = path.name
+    lines = ["// " + "=" * 69,
+             "// " + title,
+             "// %s of case %s, generated by tests/gen_cases.py" % (description, case_name),
+             "// " + "=" * 69]
+    lines += ["// " + text for text in LAYOUTS[title]]
+    lines += ["%0*x" % (digits, w) for w in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_case(directory, name, seed, build):
+    case = Builder(seed)
+    build(case)
+    trace = model.run_tile(case.commands, case.memory, case.extra_pages)
+    directory.mkdir(parents=True, exist_ok=True)
+
+    kv_words = []
+    for extra, beats in trace.pages:
+        kv_words.extend((extra << 129) | (sop << 128) | data for sop, data in beats)
+
+    write_hex(directory / "cmd.hex", name, "Command beats", [b.word() for b in case.commands], 17)
+    write_hex(directory / "req.hex", name, "Fetch requests", trace.requests, 16)
+    write_hex(directory / "kv.hex", name, "Page responses", kv_words, 33)
+    write_hex(directory / "res.hex", name, "Result beats", [(last << 128) | data for last, data in trace.results], 33)
+
+    tokens = 0
+    info = ["case %s, generated by tests/gen_cases.py, seed %d" % (name, seed)]
+    for record in trace.descriptors:
+        info.append("descriptor tag 0x%02x L %d pages %d tile_id 0x%02x %s"
+                    % (record.tag, record.length, record.pages, record.tile_id, record.fate))
+        if record.fate == "result returned":
+            tokens += record.length
+    for status in trace.statuses:
+        info.append("status tag 0x%02x tile_id 0x%02x pages_dropped %d port_waits %d accepted %d returned %d cmd_errors %d"
+                    % (status["tag"], status["tile_id"], status["pages_dropped"], status["port_waits"],
+                       status["accepted"], status["returned"], status["cmd_errors"]))
+    info += case.notes
+    info.append("requests %d pages %d (extra %d) result beats %d"
+                % (len(trace.requests), len(trace.pages), sum(e for e, _ in trace.pages), len(trace.results)))
+    info.append("kv_bytes %d (256 a token of every returned result)" % (256 * tokens))
+    (directory / "info.txt").write_text("\n".join(info) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the tile test vectors to tests/cases.")
+    parser.add_argument("--out", type=Path, default=CASES_DIR, help="output folder")
+    parser.add_argument("--check", action="store_true", help="regenerate and compare with the output folder")
+    parser.add_argument("cases", nargs="*", help="cases to write, all by default")
+    args = parser.parse_args()
+
+    selected = [c for c in CASES if not args.cases or c[0] in args.cases]
+    unknown = set(args.cases) - {c[0] for c in CASES}
+    if unknown:
+        parser.error("unknown case " + ", ".join(sorted(unknown)))
+
+    if not args.check:
+        for name, seed, build in selected:
+            write_case(args.out / name, name, seed, build)
+        return 0
+
+    failures = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        for name, seed, build in selected:
+            write_case(Path(scratch) / name, name, seed, build)
+            for fresh in sorted((Path(scratch) / name).iterdir()):
+                stored = args.out / name / fresh.name
+                if not stored.exists() or not filecmp.cmp(fresh, stored, shallow=False):
+                    print("MISMATCH %s/%s" % (name, fresh.name))
+                    failures += 1
+    print("%d cases checked, %d files differ" % (len(selected), failures))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
