@@ -1,0 +1,58 @@
+# =====================================================================
+# attn_stream.toml
+# Sign-off configuration of the stream partition
+# =====================================================================
+
+include = "signoff/attn_stream.limits.toml"
+design  = "designs/attn_stream.json"
+
+[vars]
+results = "build/flow/attn_stream/results/asap7/attn_stream/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/attn_stream.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/attn_stream.shift.sdc"]
+
+# ---------------------------------------------------------------------
+# Port budgets, derived from the top floorplan
+# ---------------------------------------------------------------------
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# ---------------------------------------------------------------------
+# Macros and inserted logic
+# ---------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplanning and stitched after placement"
