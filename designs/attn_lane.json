@@ -43,12 +43,12 @@
       "+case=single +lat=600 +kvgap=1",
       "+case=single +lat=1000",
       "+case=short64 +lat=200",
-      "+case=pair_max +lat=200 +res_stall=1,500",
+      "+case=pair_max +lat=200 +res_stall=500,1",
       "+case=lengths +lat=900",
       "+case=reset_mid +lat=300",
       "+case=reset_cmd +lat=200",
       "+case=config +lat=200 +rand_ready=1 +seed=3",
-      "+case=errors +lat=100",
+      "+case=errors +lat=100 +rand_ready=1 +seed=7",
       "+case=drop +lat=200 +rand_ready=1 +kvgap=1 +seed=5"
     ]
   },

@@ -233,9 +233,17 @@ sends the last slice of key ``j``+2 only after the first slice of value row
 keeps a 2-entry queue of weights that a value-row start pops.
 
 The issue starts the first key of a sequence only when its queries are loaded
-(``pc_qload``), when at most 16 words of the previous sequence remain
-undrained in any lane, and when the normalizer holds a credit for every beat
-of the previous result that has not yet been sent to the top.
+(``pc_qload``), when at most 16 words of the previous sequence, counted over
+all lanes, have not yet been granted, and when the normalizer holds a free
+credit for every beat of the previous result that it has not yet committed.
+A credit is spent when a header beat is sent or a word is granted. The lanes
+then read every remaining word of the previous sequence during the first
+value row of the next one, which writes without reading, so a drain read never
+waits for a lane's read port.
+
+A slot is released (``pc_release``) when the last word of its value row has
+been read from its macro, and ``pc_page_done`` pulses with the last slice of a
+page's last key. The side field is zero on key slices 3 to 15.
 
 4.4 Lane pipeline
 -----------------
@@ -270,11 +278,14 @@ normalizer only sends a beat that has room.
 4.6 Throughput
 --------------
 
-A sequence of ``L`` tokens takes 16 ``L`` cycles of slice issue, about 52
-cycles between sequences for the drain and the pipeline, and ``P`` cycles of
-page headers on the ingress, so the tile consumes about 256 ``L`` / (16 ``L``
-+ 52 + ``P``) bytes a cycle: 15.8 at ``L`` = 320 and 15.2 at ``L`` = 64. The
-workload of sequences of 256 tokens or more must reach 15.5.
+A sequence of ``L`` tokens takes 16 ``L`` cycles of slice issue and about 85
+idle issue cycles before the next sequence. The gap is ``LAG`` and the last
+value row (30 cycles), the lanes' final write and the stream's input and
+normalizer registers (about 5), the two header beats, and 48 grants to lanes 0
+to 2, after which at most 16 words remain. The tile therefore consumes about
+256 ``L`` / (16 ``L`` + 85) bytes a cycle once memory latency is hidden: 15.7
+at ``L`` = 256 and 15.8 at ``L`` = 320, and 14.8 at ``L`` = 64. The workload of
+sequences of 256 tokens or more must reach 15.5.
 
 5 Partition interfaces
 ======================
@@ -314,6 +325,10 @@ The lane's ports are listed in the following table.
    ``dr_sum``       out    32      that set's ``Lsum``
    ``dr_vexp``      out    8       that set's ``G``
    ===============  =====  ======  =============================================================
+
+The last query word must reach the lane's input register at least one cycle
+before slice 0 of the sequence's first key reaches its slice input register,
+which ``pc_qload`` and the stream's input register guarantee.
 
 Query words 0 to 15 hold dims ``8i`` to ``8i+7`` of the head's query, one
 byte a dim. Word 16 holds the query scale in ``[15:0]``, the query position
