@@ -47,8 +47,8 @@
       "+case=lengths +lat=900",
       "+case=reset_mid +lat=300",
       "+case=reset_cmd +lat=200",
-      "+case=config +lat=200 +rand_ready=1 +seed=3",
-      "+case=errors +lat=100 +rand_ready=1 +seed=7",
+      "+case=config +lat=200 +rand_ready=1 +seed=3 +res_stall=200,200",
+      "+case=errors +lat=100 +rand_ready=1 +seed=7 +res_stall=300,0,300",
       "+case=drop +lat=200 +rand_ready=1 +kvgap=1 +seed=5"
     ]
   },

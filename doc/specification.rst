@@ -278,13 +278,13 @@ normalizer only sends a beat that has room.
 4.6 Throughput
 --------------
 
-A sequence of ``L`` tokens takes 16 ``L`` cycles of slice issue and about 85
+A sequence of ``L`` tokens takes 16 ``L`` cycles of slice issue and about 89
 idle issue cycles before the next sequence. The gap is ``LAG`` and the last
 value row (30 cycles), the lanes' final write and the stream's input and
 normalizer registers (about 5), the two header beats, and 48 grants to lanes 0
 to 2, after which at most 16 words remain. The tile therefore consumes about
-256 ``L`` / (16 ``L`` + 85) bytes a cycle once memory latency is hidden: 15.7
-at ``L`` = 256 and 15.8 at ``L`` = 320, and 14.8 at ``L`` = 64. The workload of
+256 ``L`` / (16 ``L`` + 89) bytes a cycle once memory latency is hidden: 15.7
+at ``L`` = 256 and 15.7 at ``L`` = 320, and 14.7 at ``L`` = 64. The workload of
 sequences of 256 tokens or more must reach 15.5.
 
 5 Partition interfaces

@@ -22,6 +22,16 @@ CASES_DIR = ROOT / "tests" / "cases"
 # spread of the base-2 scores over a sequence, about +-12 at three sigma
 SCORE_SIGMA = 3.0
 
+# A cut reset waits for a number of fetch requests like DIRECTIVE_WAIT, but
+# the pages of the descriptor that it cuts may arrive on either side of it.
+DIRECTIVE_CUT = 3
+
+# Probe heads read one key dim through the query code 0x01 (2^-9), so that
+# D equals the fixed-point value of the key's code in that dim.
+PROBE_DIM   = 0
+PROBE_CODE  = 0x01
+PROBE_QEXP  = 141
+
 # ---------------------------------------------------------------------
 # Random data
 # ---------------------------------------------------------------------
@@ -66,6 +76,51 @@ def random_descriptor(rng, tag, sequence, handle, length=None):
     qscales = [fit_qscale(rng, queries[h], sequence, length, signs[h]) for h in range(model.HEADS)]
     return model.Descriptor(tag=tag, length=length, handle=handle, qscales=qscales, queries=queries)
 
+# ---------------------------------------------------------------------
+# Extreme scales
+# ---------------------------------------------------------------------
+
+
+def bf16_code(sign, exponent, fraction):
+    return (sign << 15) | (exponent << 7) | fraction
+
+
+def probe_codes(rng, sign):
+    """Probe dim codes of one page, all of one sign: zeros, the two smallest magnitudes and a random spread."""
+    magnitudes = [0] * 6 + [1, 1, 2, 2] + list(rng.choice(np.arange(1, 0x7F), model.PAGE_TOKENS - 10, replace=False))
+    codes = np.array(magnitudes, dtype=np.uint8)
+    codes[codes != 0] |= np.uint8(sign << 7)
+    rng.shuffle(codes)
+    return codes
+
+
+def extreme_descriptor(case, tag, pages, probe_signs, value_gain):
+    """Descriptor whose four heads probe the score saturation on every page.
+
+    pages lists (key exponent, key fraction, value exponent) a page, and
+    value_gain scales the random values before they are rounded. The
+    probe codes take the sign of the page's key scale, so a head whose query
+    sign and scale sign differ sees scores of zero or less on every page,
+    and one whose signs agree sees scores of zero or more."""
+    rng = case.rng
+    length = model.PAGE_TOKENS * len(pages)
+    sequence = random_sequence(rng, length)
+    sequence.values = model.fp8_encode(model.FP8_VALUE[sequence.values] * value_gain)
+    for p, (key_exponent, key_fraction, value_exponent) in enumerate(pages):
+        key_sign = int(rng.integers(2))
+        rows = slice(model.PAGE_TOKENS * p, model.PAGE_TOKENS * (p + 1))
+        sequence.kscales[p] = bf16_code(key_sign, key_exponent, key_fraction)
+        sequence.vscales[p] = bf16_code(int(rng.integers(2)), value_exponent, int(rng.integers(128)))
+        sequence.keys[rows, PROBE_DIM] = probe_codes(rng, key_sign)
+    handle = case.store(sequence)
+
+    queries = np.zeros((model.HEADS, model.DIMS), dtype=np.uint8)
+    qscales = []
+    for h, (query_sign, scale_sign, fraction) in enumerate(probe_signs):
+        queries[h, PROBE_DIM] = (query_sign << 7) | PROBE_CODE
+        qscales.append(bf16_code(scale_sign, PROBE_QEXP, fraction))
+    return model.Descriptor(tag=tag, length=length, handle=handle, qscales=qscales, queries=queries)
+
 
 class Builder:
     """Command stream and memory contents of one case."""
@@ -84,10 +139,13 @@ class Builder:
             sequence.kscales[kscale_zero_page] = 0x0000
         if vscale_zero_page is not None:
             sequence.vscales[vscale_zero_page] = 0x8000
+        return self.store(sequence), sequence
+
+    def store(self, sequence):
         handle = self.next_handle
         self.next_handle += 0x35
         self.memory[handle] = sequence
-        return handle, sequence
+        return handle
 
     def descriptor(self, tag, length, handle=None, **options):
         if handle is None:
@@ -98,6 +156,11 @@ class Builder:
 
     def add(self, beats):
         self.commands.extend(beats)
+
+
+def cut_and_reset(requests):
+    """Reset once this many fetch requests have been sent since the last directive."""
+    return [model.CommandBeat(DIRECTIVE_CUT, 0, 0, requests)]
 
 # ---------------------------------------------------------------------
 # Cases
@@ -115,7 +178,8 @@ def case_single(case):
 
 
 def case_short64(case):
-    case.add(model.descriptor_beats(case.descriptor(0x02, 64)))
+    for i in range(6):
+        case.add(model.descriptor_beats(case.descriptor(0x02 + i, 64)))
 
 
 def case_pair_max(case):
@@ -170,6 +234,13 @@ def case_reset_mid(case):
     case.add(model.status_read_beats(0x42))
     case.notes.append("reset after 2 fetch requests of tag 0x40, whose 2 pages must arrive after the reset and are dropped")
 
+    # the third request of tag 0x43 needs slots that only its own issue frees
+    cut = case.descriptor(0x43, 200)
+    case.add(model.descriptor_beats(cut))
+    case.add(cut_and_reset(len(model.fetch_order(second.length)) + 3))
+    case.add(model.descriptor_beats(case.descriptor(0x44, 150)))
+    case.notes.append("reset after the third fetch request of tag 0x43, which waits until 8 of its tokens are issued")
+
 
 def case_reset_cmd(case):
     cut = model.descriptor_beats(case.descriptor(0x50, 128))
@@ -208,14 +279,43 @@ def case_errors(case):
 
     # descriptor cut short after 40 beats by the next descriptor's first beat
     case.add(model.descriptor_beats(case.descriptor(0x70, 100))[:40])
-    case.add(model.descriptor_beats(case.descriptor(0x71, 100)))
+    good = case.descriptor(0x71, 100)
+    case.add(model.descriptor_beats(good))
+
+    # Probe heads: query sign, scale sign and fraction. Scores saturate on
+    # the pages with a key exponent of 142 or more, where a D of 1 or 2
+    # lies just beyond the limit, and stay in range on the pages below.
+    high = [(129, 37, 250), (142, 0, 255), (143, 0, 253), (149, 0, 254), (137, 90, 252), (255, 64, 251)]
+    low = [(131, 21, 3), (142, 0, 1), (146, 0, 4), (149, 0, 0), (140, 5, 2), (60, 77, 4)]
+    saturating = extreme_descriptor(case, 0x73, high, [(1, 0, 0), (0, 0, 0), (1, 0, 1), (1, 1, 1)], 16.0)
+    case.add(model.descriptor_beats(saturating))
+    case.add(model.descriptor_beats(extreme_descriptor(
+        case, 0x74, low, [(0, 0, 1), (1, 0, 1), (1, 1, 0), (1, 0, 0)], 1.0)))
+
+    # the last dim of tag 0x73 holds +0 and -0 only, so its accumulators end at exactly zero
+    values = case.memory[saturating.handle].values
+    values[0::2, -1] = 0x00
+    values[1::2, -1] = 0x80
+
+    # framing errors inside descriptors: a new packet after beat 0, cmd_last
+    # on beat 1 and on a query beat, and none on beat 65
+    case.add(model.descriptor_beats(case.descriptor(0x75, 64, handle=good.handle))[:1])
+    for tag, beat, last in [(0x76, 1, 1), (0x77, 30, 1), (0x78, 65, 0)]:
+        beats = model.descriptor_beats(case.descriptor(tag, 64, handle=good.handle))
+        beats[beat].last = last
+        case.add(beats)
     case.add(model.status_read_beats(0x72))
     case.notes.append("descriptor tag 0x70 L 100 pages 2 cut after its beat 39 by the first beat of tag 0x71")
     case.notes.append("errors: opcode 0x7 packet, TILE_ID write of 0xa5 without cmd_last, tag 0x70 cut short")
+    case.notes.append("tags 0x73 and 0x74 saturate scores both ways, with value exponents up to 255 and down to 0")
+    case.notes.append("tag 0x73 has +0 and -0 alone in dim 127 of its values")
+    case.notes.append("errors in descriptors: tag 0x75 cut after beat 0, cmd_last on beat 1 of tag 0x76 "
+                      "and on beat 30 of tag 0x77, none on beat 65 of tag 0x78")
 
 
 def case_drop(case):
     descriptor = case.descriptor(0x80, 150)
+    descriptor.qscales[1] = 0x8000
     wrong_tag = model.sequence_page(case.memory[descriptor.handle], 0x81, 0, 64)
     bad_data = random_sequence(case.rng, 64)
     wrong_page = model.sequence_page(bad_data, 0x80, 0, 64)
@@ -223,6 +323,7 @@ def case_drop(case):
     case.extra_pages = {0: [wrong_tag], 2: [wrong_page]}
     case.add(model.descriptor_beats(descriptor))
     case.add(model.status_read_beats(0x82))
+    case.notes.append("head 1 has the query scale -0, so every score of it is zero")
     case.notes.append("extra page ahead of request 0: tag 0x81, page 0, count 64 (wrong tag)")
     case.notes.append("extra page ahead of request 2: tag 0x80, page 3, count 64 (wrong page, page 1 expected)")
 
@@ -246,7 +347,8 @@ CASES = [
 
 LAYOUTS = {
     "cmd.hex": ["[67:66] directive, [65] cmd_first, [64] cmd_last, [63:0] cmd_data",
-                "directive 0 beat, 1 reset after [63:0] more fetch requests, 2 reset now"],
+                "directive 0 beat, 1 reset after [63:0] more fetch requests, 2 reset now,",
+                "3 reset after [63:0] more fetch requests whose pages may have arrived"],
     "req.hex": ["[63:0] req_data"],
     "kv.hex":  ["[129] extra page, [128] kv_sop, [127:0] kv_data",
                 "Request i is answered with every page up to and including the i-th",
@@ -266,10 +368,80 @@ def write_hex(path, case_name, description, words, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
+def packet_starts(commands):
+    return [i for i, beat in enumerate(commands) if beat.directive == model.DIRECTIVE_BEAT and beat.first]
+
+
+def requests_since_directive(commands, memory):
+    """Fetch requests of a command stream after its last directive, as the bench counts them."""
+    directives = [i for i, beat in enumerate(commands) if beat.directive != model.DIRECTIVE_BEAT]
+    total = len(model.run_tile(commands, memory).requests)
+    if not directives:
+        return total
+    return total - len(model.run_tile(commands[:directives[-1] + 1], memory).requests)
+
+
+def cut_trace(commands, directive, memory):
+    """Trace of a command stream that ends with the descriptor that a cut reset cuts.
+
+    The cut descriptor must follow a status read, so that nothing else is in
+    flight, and its last kept request must wait for slots that its own issue
+    frees, so that the reset falls while its keys and values are issued."""
+    begin = packet_starts(commands)[-1]
+    before = commands[:begin]
+    if not before or before[packet_starts(before)[-1]].data >> 60 != model.OP_STATUS:
+        raise ValueError("a cut descriptor must follow a status read")
+    prior = model.run_tile(before, memory)
+    whole = model.run_tile(commands, memory)
+    requests = whole.requests[len(prior.requests):]
+    counts = [(request >> 26) & 0x7F for request in requests]
+    kept = directive.data - requests_since_directive(before, memory)
+    if not 0 < kept < len(requests) or kept > model.MAX_PAGES:
+        raise ValueError("the cut descriptor does not send %d fetch requests before the next one waits" % kept)
+    if sum(counts[:kept]) <= model.SLOTS:
+        raise ValueError("request %d of the cut descriptor goes out before its issue starts" % kept)
+
+    trace = prior
+    trace.requests += requests[:kept]
+    trace.pages += whole.pages[len(prior.pages):len(prior.pages) + kept]
+    record = whole.descriptors[-1]
+    record.fate = "cut by reset"
+    trace.descriptors.append(record)
+    return trace
+
+
+def run_case(case):
+    """Expected trace of a case; the tile starts afresh after each cut reset.
+
+    No status read may follow a cut reset, because the cut descriptor's
+    pages are dropped or not depending on when they arrive."""
+    cuts = [i for i, beat in enumerate(case.commands) if beat.directive == DIRECTIVE_CUT]
+    if not cuts:
+        return model.run_tile(case.commands, case.memory, case.extra_pages)
+    if case.extra_pages:
+        raise ValueError("a case with cut resets takes no extra pages")
+    rest = case.commands[cuts[-1] + 1:]
+    if any(rest[i].data >> 60 == model.OP_STATUS for i in packet_starts(rest)):
+        raise ValueError("a status read follows a cut reset")
+
+    parts = []
+    start = 0
+    for cut in cuts:
+        parts.append(cut_trace(case.commands[start:cut], case.commands[cut], case.memory))
+        start = cut + 1
+    parts.append(model.run_tile(rest, case.memory))
+
+    trace = model.TileTrace()
+    for part in parts:
+        for name in ("requests", "pages", "results", "descriptors", "statuses"):
+            getattr(trace, name).extend(getattr(part, name))
+    return trace
+
+
 def write_case(directory, name, seed, build):
     case = Builder(seed)
     build(case)
-    trace = model.run_tile(case.commands, case.memory, case.extra_pages)
+    trace = run_case(case)
     directory.mkdir(parents=True, exist_ok=True)
 
     kv_words = []

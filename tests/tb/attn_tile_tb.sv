@@ -145,6 +145,8 @@ module attn_tile_tb;
   longint       first_req_edge = -1;
   longint       last_res_edge  = -1;
   longint       tokens         = 0;
+  longint       first_end_edge = -1;
+  longint       first_tokens   = 0;
 
   // =================================================================
   // Clock
@@ -183,7 +185,9 @@ module attn_tile_tb;
           if (cmd_held == 0)
             fail("no command beat was held against a falling cmd_ready");
         end
-        else if (case_name == "short64") begin
+        else if (case_name == "short64" && tokens > first_tokens) begin
+          // from the end of the first result, so that the latency of the first page is left out
+          rate = 256.0 * (tokens - first_tokens) / real'(last_res_edge - first_end_edge);
           $display("FIGURE kv_bytes_per_cycle_l64 %0.3f", rate);
         end
       end
@@ -264,11 +268,6 @@ module attn_tile_tb;
       return;
     foreach (raw[i]) res_vec.push_back(raw[i][128:0]);
 
-    foreach (cmd_vec[i])
-      if (cmd_vec[i][67:66] == 2'd3) begin
-        fatal($sformatf("cmd.hex entry %0d: unknown directive 3", i));
-        return;
-      end
     foreach (res_vec[i])
       if (res_vec[i][128])
         result_count++;
@@ -444,6 +443,10 @@ module attn_tile_tb;
     last_res_edge = cycle;
     res_seen++;
     idle_cycles = 0;
+    if (res_last && first_end_edge < 0 && tokens > 0) begin
+      first_end_edge = cycle;
+      first_tokens   = tokens;
+    end
     if (res_last) begin
       $display("BENCH INFO response %0d: kind %02h tag %02h L %0d, %0d beats at cycles %0d to %0d",
                resp_index, resp_head[31:24], resp_head[7:0], resp_head[47:32], resp_beat + 1, resp_start, cycle);
@@ -591,19 +594,20 @@ module attn_tile_tb;
   endtask
 
   // Pages requested since the previous directive must reach the tile only
-  // after it leaves reset, as the reference model assumes.
-  task automatic reset_tile();
+  // after it leaves reset, as the reference model assumes, unless the
+  // directive cuts a descriptor whose pages may arrive on either side.
+  task automatic reset_tile(input bit cut);
     resets++;
     idle_command();
     ready_seen = 1'b0;
-    if (unit_next + int'(kv_busy && !tail_busy) > req_mark)
+    if (!cut && unit_next + int'(kv_busy && !tail_busy) > req_mark)
       fail("a page requested since the previous directive was answered before the reset; this case needs a longer latency");
     guard_from  = req_mark;
-    guard_until = cycle_limit;
+    guard_until = cut ? 0 : cycle_limit;
     rst_n = 1'b0;
     repeat (RESET_CYCLES) @(tick);
     rst_n       = 1'b1;
-    guard_until = cycle + 3;
+    guard_until = cut ? 0 : cycle + 3;
     fresh_reset = 1'b1;
     req_mark    = req_seen;
   endtask
@@ -614,18 +618,18 @@ module attn_tile_tb;
         2'd0: begin
           send_beat(cmd_vec[i][65], cmd_vec[i][64], cmd_vec[i][63:0]);
         end
-        2'd1: begin
+        2'd1, 2'd3: begin
           cmd_valid = 1'b0;
           while (longint'(req_seen - req_mark) < cmd_vec[i][63:0])
             @(tick);
-          reset_tile();
+          reset_tile(cmd_vec[i][67:66] == 2'd3);
         end
         default: begin
           // earlier responses leave first, so that the reset cuts only the packet
           cmd_valid = 1'b0;
           while (res_low_run < longint'(SETTLE_CYCLES))
             @(tick);
-          reset_tile();
+          reset_tile(1'b0);
         end
       endcase
     end

@@ -7,7 +7,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-BUILD=build/tb
+BUILD=${TB_BUILD:-build/tb}
 KIT_SEQ=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # ---------------------------------------------------------------------
@@ -24,8 +24,8 @@ RUNS=(
   "+case=lengths +lat=900"
   "+case=reset_mid +lat=300"
   "+case=reset_cmd +lat=200"
-  "+case=config +lat=200 +rand_ready=1 +seed=3"
-  "+case=errors +lat=100 +rand_ready=1 +seed=7"
+  "+case=config +lat=200 +rand_ready=1 +seed=3 +res_stall=200,200"
+  "+case=errors +lat=100 +rand_ready=1 +seed=7 +res_stall=300,0,300"
   "+case=drop +lat=200 +rand_ready=1 +kvgap=1 +seed=5"
 )
 
@@ -68,7 +68,7 @@ rm -f "$BUILD"/run.*.log
 failed=0
 made=0
 total=0
-printf "%-52s %-6s %8s\n" "run" "result" "seconds"
+printf "%-62s %-6s %8s\n" "run" "result" "seconds"
 for args in "${RUNS[@]}"; do
   case_name=${args%% *}
   case_name=${case_name#+case=}
@@ -95,13 +95,13 @@ for args in "${RUNS[@]}"; do
     result=FAIL
     failed=$((failed + 1))
   fi
-  printf "%-52s %-6s %8.2f\n" "$name" "$result" "$seconds"
+  printf "%-62s %-6s %8.2f\n" "$name" "$result" "$seconds"
   grep "^FIGURE kv_" "$log" | sed 's/^/    /'
   if [ $result = FAIL ]; then
     grep -m 8 -e "BENCH FAIL" -e "%Error" "$log" | sed 's/^/    /'
   fi
 done
-printf "%-52s %-6s %8.2f\n" "total" "" "$total"
+printf "%-62s %-6s %8.2f\n" "total" "" "$total"
 
 if [ $made -eq 0 ]; then
   echo "FAIL: no run matches $*"
