@@ -1,0 +1,62 @@
+# =====================================================================
+# attn_stream.func.sdc
+# Stream partition constraints, functional mode
+# =====================================================================
+
+# Times in ps, capacitances in fF.
+
+# ---------------------------------------------------------------------
+# Clock clk
+# ---------------------------------------------------------------------
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ---------------------------------------------------------------------
+# On-chip variation
+# ---------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The page buffer macros have a typical view only.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x128]
+
+# ---------------------------------------------------------------------
+# Port environment
+# ---------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# ---------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------
+# Sign-off holds scan_en low in this mode. The flow leaves it free, so
+# that hold repair also covers the shift paths, and gives its paths the
+# ten functional cycles of one shift period, in which sign-off times
+# them.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
+
+# ---------------------------------------------------------------------
+# Partition interface
+# ---------------------------------------------------------------------
+# Every port is registered on both sides of the boundary. The budget
+# gives the far side half the period plus the channel wire.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set inputs  [get_ports {rst_n scan_en scan_in[*] kv_* dr*_* nr_credit
+                         pc_page_valid pc_page_tag[*] pc_page_num[*] pc_page_cnt[*]
+                         pc_page_first pc_page_last pc_qload}]
+set outputs [get_ports {scan_out[*] sl*_* dg*_grant nr_valid nr_last nr_data[*]
+                         pc_release pc_page_done pc_seq_start pc_drop pc_port_wait}]
+
+set_input_delay  {*}$outside -max 550 $inputs
+set_input_delay  {*}$outside -min 0   $inputs
+set_output_delay {*}$outside -max 550 $outputs
+set_output_delay {*}$outside -min 0   $outputs

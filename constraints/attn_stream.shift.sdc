@@ -1,0 +1,54 @@
+# =====================================================================
+# attn_stream.shift.sdc
+# Stream partition constraints, scan shift mode
+# =====================================================================
+
+# Times in ps, capacitances in fF.
+
+# ---------------------------------------------------------------------
+# Clock clk
+# ---------------------------------------------------------------------
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ---------------------------------------------------------------------
+# On-chip variation
+# ---------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The page buffer macros have a typical view only.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x128]
+
+# ---------------------------------------------------------------------
+# Port environment
+# ---------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# ---------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------
+# Scan flops shift in this mode, so scan_en is held high.
+set_case_analysis 1 [get_ports scan_en]
+
+# ---------------------------------------------------------------------
+# Partition interface
+# ---------------------------------------------------------------------
+# Every port is registered on both sides of the boundary. The budget
+# gives the far side half the period plus the channel wire.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set inputs  [get_ports {rst_n scan_en scan_in[*] kv_* dr*_* nr_credit
+                         pc_page_valid pc_page_tag[*] pc_page_num[*] pc_page_cnt[*]
+                         pc_page_first pc_page_last pc_qload}]
+set outputs [get_ports {scan_out[*] sl*_* dg*_grant nr_valid nr_last nr_data[*]
+                         pc_release pc_page_done pc_seq_start pc_drop pc_port_wait}]
+
+set_input_delay  {*}$outside -max 5050 $inputs
+set_input_delay  {*}$outside -min 0   $inputs
+set_output_delay {*}$outside -max 5050 $outputs
+set_output_delay {*}$outside -min 0   $outputs

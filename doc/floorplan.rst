@@ -1,0 +1,381 @@
+.. =====================================================================
+.. floorplan.rst
+.. Floorplan, power grid and clocking plan of the tile
+.. =====================================================================
+
+##########################################
+Mtwara-ATTN floorplan and clocking plan
+##########################################
+
+1 Design
+========
+
+The tile is an L-shaped hard macro. The tile router takes the northeast
+corner of the bounding box, and every tile pin sits on the two edges of that
+notch. The stream partition spans the upper arm of the L, with its eight page
+buffer macros along the north edge. Lanes 0 to 2 stand under it across one
+channel, and lane 3 stands under the top region, which lies below the
+north-facing notch edge and holds the top's own logic. A channel along the
+stream's east edge holds the ``kv_`` port registers next to the east-facing
+notch edge.
+
+.. code-block:: text
+
+   y=339.12 +----------------------------+---+ . . . . . . . . . . . .
+            | stream partition           |kv |          notch
+            | 8 page buffer macros along |   |        (router)
+            | the north edge             |   |
+   y=203.04 |                            |   +---------------------+
+            |                            |      top region         |
+   y=172.80 +----------------------------+                         |
+            +-------+ +-------+ +-----------+ +-------+            |
+            |lane 0 | |lane 1 | |lane 2     | |lane 3 |            |
+            |       | |       | |           | |       |            |
+   y=0      +-------+-+-------+-+-----------+-+-------+------------+
+            x=0               x=140.83   x=202.61   x=273.02  x=288.58
+
+Every block is upright. The following table gives the outline and the origin
+of each block in tile coordinates (um).
+
+.. table:: Tile plan
+
+   =============  ========  ========  =========  =========
+   Block          x         y         Width      Height
+   =============  ========  ========  =========  =========
+   tile outline   0         0         288.576    339.12
+   notch          192.240   203.04    96.336     136.08
+   ``u_stream``   0         172.80    183.600    166.32
+   ``u_lane0``    0         0         61.776     164.16
+   ``u_lane1``    70.416    0         61.776     164.16
+   ``u_lane2``    140.832   0         61.776     164.16
+   ``u_lane3``    211.248   0         61.776     164.16
+   =============  ========  ========  =========  =========
+
+The sizes are set in one place for every level (``flow/plan.mk``), and the
+hooks derive all positions, pin rows and strap positions from them.
+
+2 Partition sizes
+=================
+
+2.1 Area
+--------
+
+Each partition is sized from its first synthesis. Utilization counts cells
+and macros over the partition's area, as sign-off does, and starts at 54 % in
+the lanes and 52 % in the stream. The following table gives the figures.
+
+.. table:: Partition area at first synthesis
+
+   ===============  ========  ===========  ===========  ===========  ==========
+   Level            Cells     Cell area    Macro area   Outline      Start
+   ===============  ========  ===========  ===========  ===========  ==========
+   ``attn_lane``    34,417    4,543 um2    936 um2      10,141 um2   54.0 %
+   ``attn_stream``  32,211    4,661 um2    11,236 um2   30,536 um2   52.1 %
+   ``attn_tile``    11,441    2,211 um2    none         none         none
+   ===============  ========  ===========  ===========  ===========  ==========
+
+Scan replacement adds 0.073 um2 to each flop (``SDFHx1`` against
+``DFFHQNx1``), which is 4.2 points in a lane and 1.7 points in the stream.
+Port buffers and taps add about one point more. The floorplan check therefore
+accepts a placed utilization from 2 points below to 10 points above the start.
+
+2.2 Lane shape
+--------------
+
+A lane has 542 interface pins, all on its north edge, on every second M3
+track (0.072 um). The row spans 39.0 um from 2 um inside the west corner. The
+width of 61.776 um takes the row and leaves 45 um for the datapath between
+the two macro stacks, and the height of 164.16 um gives the area. The height
+is a multiple of 8.64 um so that, with one 8.64 um channel, the stream's
+origin lies on the M4 and M6 tracks of the top.
+
+2.3 Stream shape
+----------------
+
+Two conditions fix the stream. The slice, grant and drain pins of lane 2 must
+lie under it, which needs a width of at least 2 x 70.416 + 41.0 = 181.8 um.
+The east edge below the notch must carry lane 3's 465 pins, the 131 result
+pins, 34 page control pins and 7 clock, reset and scan pins, 637 in all. With
+M4 pins on every second track and M6 pins on every track that no supply strap
+covers, an edge takes about 23 pins per um, so this segment needs 28 um and
+is planned at 30 um. The notch bottom lies at 60 % of the tile height, so
+
+    0.6 x (172.80 + H) - 172.80 >= 30, that is H >= 165.2 um.
+
+A height of 166.32 um (a multiple of 2.16 um, so that the north-flush macros
+keep their pins on M4 tracks) and a width of 183.6 um give 30,536 um2.
+
+3 Outline and channels
+======================
+
+The tile width is the stream, the kv channel and the notch:
+183.600 + 8.640 + 96.336 = 288.576 um, with the notch a third of it. The
+height is a lane, a channel and the stream: 164.16 + 8.64 + 166.32 =
+339.12 um, and the notch is 136.08 um of it (40.1 %). The outline covers
+84,753 um2, of which the partitions take 71,101 um2 and the top has
+13,652 um2 for its own cells, 16 % filled at first synthesis.
+
+Every channel is 8.64 um wide, within the limit of 12 um, and has 7.6 um of
+rows between the blocks' keep-outs for repeaters. It carries the ``ql_`` bus,
+which is the only bus that runs along a channel: 70 wires against 180 M4 and
+135 M6 tracks. The pins of the stream's south edge and of the lanes' north edges
+face each other across the channel on the same M3 tracks, so those buses
+cross it straight.
+
+The top region is 96.3 um wide and 30.2 um high, with a column of 15.6 um
+beside lane 3 below it. Lane 3's buses turn there from the stream's east
+edge to the lane's north edge, and the result buffer, the command decoder and
+the fetch sequencer sit between the ``nr_`` pins and the tile's ``res_``
+pins.
+
+4 Pins
+======
+
+Pins stand inside the outline on routing tracks, 0.2 um long. Inside a
+partition, M3 and M4 carry no supply straps, so pins use M3 on north and
+south edges and M4 on east edges. The stream's east edge below the notch also
+uses M6 between the supply straps. The following table gives each row.
+
+.. table:: Pin rows
+
+   ==================  =====================  =======  ============  =====
+   Level               Edge                   Layer    Pitch         Pins
+   ==================  =====================  =======  ============  =====
+   ``attn_lane``       north                  M3       0.072 um      542
+   ``attn_stream``     south, above lane N    M3       0.072 um      3 x 465
+   ``attn_stream``     east, below notch      M4, M6   0.096, 0.064  637
+   ``attn_stream``     east, kv channel       M4       0.096 um      130
+   ``attn_tile``       east-facing notch      M4       0.096 um      130
+   ``attn_tile``       north-facing notch     M5       0.096 um      292
+   ==================  =====================  =======  ============  =====
+
+On the north-facing notch edge ``clk`` is nearest the inner corner, followed
+by ``rst_n``, the scan ports and the command, fetch request and result links.
+Each ``kv_`` pin of the tile faces its stream pin across the kv channel at
+the same height.
+
+5 Macros
+========
+
+Every macro stands flush with an edge of its partition, is only flipped, and
+faces its pins, which are all on one side, away from that edge. In a lane the
+four accumulator macros stand in two stacks of two, on the west edge
+mirrored (``MY``) and on the east edge upright, at mid-height, with the
+datapath between them. In the stream the eight page buffer macros stand
+along the north edge in four facing pairs, the west macro of each pair
+mirrored, with a 12 um pin channel between the two macros of a pair. Pairs
+stand back to back.
+
+Each macro input needs room for about five hold buffers at its pin. During
+global placement a strip beside the pin edge is held at 50 % density, and
+its width is
+
+    5 x inputs x 0.0729 um2 / (pin edge length x 0.5),
+
+which is 3.75 um for a ``fakeregfile_64x64`` (144 inputs, 28 um) and 1.21 um
+for a ``fakeram_256x128`` (139 inputs, 84 um). The strips are removed once
+the cells have spread, because legalization takes any blockage as hard, so
+the space they leave is open to the repair buffers that follow. Macro rows
+start on 2.16 um steps so that the M4 pins stay on track.
+
+6 Power grid
+============
+
+The tile has one supply pair, VDD and VSS. The partitions' grids end on M6,
+whose straps are their supply pins. The top meets them from M7 and carries
+the M8 and M9 mesh under the bumps. The following table gives each layer,
+with the offset from the core's corner to the centre of the first strap.
+
+.. table:: Supply straps (each VDD and VSS pair)
+
+   =======  ============  =======  ========  =======  ========
+   Layer    Level         Width    Spacing   Pitch    Offset
+   =======  ============  =======  ========  =======  ========
+   M1, M2   all           0.018    rails     0.54     0
+   M5       partitions    0.120    0.072     5.40     0.300
+   M6       partitions    0.288    0.096     5.40     0.513
+   M7       top           0.544    0.544     5.40     1.000
+   M8       top           1.600    3.400     10.0     2.000
+   M9       top           1.600    3.400     10.0     2.000
+   =======  ============  =======  ========  =======  ========
+
+The M7 pitch of 5.4 um puts at least one strap pair into every 8.64 um
+channel, so that the rails of the top's own rows meet M7 through via stacks
+from M2. M7 is also the top's only signal layer over the partitions, and the
+straps leave about 70 % of its tracks free. The cuts between M6 and M7 are 0.078 um
+apart and those between M8 and M9 0.114 um, to meet the via spacing rules.
+The macros' M4 supply pins meet the partition's M5 straps.
+
+The static drop limit is shared out as 0.5 % in each partition and 2.5 % at
+the top, because the drops add. The bumps feed the top on a 50 um grid for
+each rail, VDD and VSS offset by 25 um.
+
+7 Clocking
+==========
+
+The clock enters at ``clk`` at the inner notch corner. The top's tree runs to
+the five partition clock pins and to the top's registers. Each partition
+builds its own tree, with LVT buffers and clock wires estimated on M5 and
+above. The SRAM clock pins are taken off the net before the tree is built and
+joined afterwards to the nearest leaf buffer that drives flops, so that the
+SRAMs are clocked with their neighbouring registers rather than on a macro
+tree of their own.
+
+After the tree the constraints are read again, so that the port budgets
+count from the mean clock arrival at the registers, and timing is repaired at
+both corners with a hold margin of 10 ps. The top's registers will sit on a
+branch delayed by the partitions' common insertion delay, so that a top
+register and a partition register see the same arrival.
+
+8 Timing budgets
+================
+
+8.1 Tile
+--------
+
+The tile's port budgets are the specification's (Mtwara-ATTN tile
+interface, section 2): input 400 ps on ``kv_``, 450 ps on ``cmd_`` and every
+other input, output 400 ps on ``req_`` and 500 ps on ``res_`` and every
+other output, 4.0 ns on every port in the shift mode and a minimum delay of
+0. Every port has a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+
+8.2 Partitions
+--------------
+
+Every path across a partition boundary runs from a register on one side to a
+register on the other and crosses one channel, or the top region for lane 3
+and the ``ql_`` bus. The period is split into a share for each side and an
+allowance for the wire between the pins:
+
+    T = 450 ps (source side) + 100 ps (wire) + 450 ps (sink side).
+
+The allowance covers the longest crossing between partitions, the 80 um of
+lane 3's buses through the top region, which takes about 40 ps with one
+repeater at the slow corner. A top register that drives a partition, as on
+the ``ql_`` bus, owns both the source share and the wire, 550 ps for up to
+250 um. Each partition port therefore has an external delay of
+450 + 100 = 550 ps and keeps 450 ps less uncertainty for its own side. In
+the shift mode the same split of 10.0 ns gives 5,050 ps. The minimum delay is
+0, because every source is a register. The following table gives the budgets.
+
+.. table:: Partition port budgets
+
+   =======  ==========  ==========  ==========
+   Mode     Input max   Output max  Min
+   =======  ==========  ==========  ==========
+   func     550 ps      550 ps      0
+   shift    5,050 ps    5,050 ps    0
+   =======  ==========  ==========  ==========
+
+8.3 Constraints
+---------------
+
+Each level has one constraint file for each mode,
+``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``. Both
+derate cells and nets by 5 % early and late, and the macros, which have a
+typical view only, by 10 %. Sign-off holds ``scan_en`` at 0 in the
+functional mode and at 1 in the shift mode. The flow reads the functional
+file with ``scan_en`` free, so that hold repair also covers the shift paths,
+and gives the paths from ``scan_en`` the ten cycles of one shift period. At
+1.000 ns its fanout of several thousand flops would otherwise be the worst
+path of every partition, although sign-off never times it at that period.
+
+9 Scan
+======
+
+Every flop becomes a scan flop after the floorplan. ``SDFHxN`` replaces
+``DFFHQNxN`` (``DFFHQx4`` is never mapped), and since ``SDFH`` has only
+``QN`` the chains invert at every stage. The test enable of every clock gate
+that synthesis added moves from its tie to ``scan_en``. After a first global
+placement the flops are walked in 10 um vertical strips, up one strip and
+down the next, and the walk is cut into equal chains. Each chain starts on a
+scan input that drives nothing yet and ends on a scan output that the RTL
+ties low. The following table gives the chains.
+
+.. table:: Scan chains
+
+   ===============  ======  ==========================================
+   Level            Chains  Ports
+   ===============  ======  ==========================================
+   each lane        2       ``scan_in[1:0]``, ``scan_out[1:0]``
+   stream           2       ``scan_in[1:0]``, ``scan_out[1:0]``
+   top              2       ``scan_in[11:10]``, ``scan_out[11:10]``
+   ===============  ======  ==========================================
+
+10 Flow
+=======
+
+Each level runs through ORFS with its settings in ``flow/LEVEL/config.mk``
+and the shared ones in ``flow/common.mk``. Outputs land in
+``build/flow/LEVEL``. The following table gives the targets.
+
+.. table:: Make targets
+
+   ==========================  ==================================================
+   Target                      Result
+   ==========================  ==================================================
+   ``synth-LEVEL``             netlist and cell report
+   ``floorplan-LEVEL``         pins, macros, taps, power grid and scan flops
+   ``place-LEVEL``             global placement with stitched chains and its
+                               timing report at both corners, then port and
+                               repair buffers and legal placement
+   ``views-lane``,             LEF and a timing view for each corner of the
+   ``views-stream``            floorplanned partition, read by the top's
+                               synthesis
+   ``abstract-lane``,          the same of the placed partition, read by the
+   ``abstract-stream``         top's floorplan and placement
+   ``check-floorplan-LEVEL``   the placed level against this plan
+   ==========================  ==================================================
+
+``LEVEL`` is ``lane``, ``stream`` or ``tile``, and ``synth``, ``floorplan``,
+``place`` and ``check-floorplan`` alone run every level. The top's targets
+build the partitions' views first.
+
+Until the partitions have a clock tree, their clock net reaches every
+register unbuffered and the timing view would carry over a nanosecond of
+insertion. These views therefore have their clock tree paths set to zero,
+and the top's timing on them is an estimate.
+
+The floorplan check fails unless the placed utilization lies within the
+window of section 2.1, every pin lies on the edge planned for its bus, every
+macro is flipped only, flush with an edge and facing its pins away from it,
+the notch holds nothing and has a keep-out on every metal, the scan chains
+trace from input to output with every flop on one, and the routing and
+supply layers match the limits.
+
+11 Placement status
+===================
+
+Every level has been run from its current RTL through global placement,
+buffering and legal placement, and passes the floorplan check. The top ran
+on timing views of the placed partitions (section 10), so its figures are
+estimates. The clock is ideal at this stage, and no level has a clock tree
+yet. The following table gives the setup figures at global placement at the
+slow corner, with scan flops, clock gates, derates and uncertainty in.
+
+.. table:: Timing at global placement, slow corner
+
+   ===============  ========  ==========  ========  ==================================================
+   Level            WNS       TNS         Placed    Worst path
+   ===============  ========  ==========  ========  ==================================================
+   ``attn_lane``    0 ps      0 ps        55.8 %    ``u_value.mantissa_1`` to ``u_value.product_2``
+   ``attn_stream``  -2.1 ps   -2.1 ps     55.8 %    ``kv_sop_q`` to ``u_ingress.fill_left_q``
+   ``attn_tile``    -39.4 ps  -1,088 ps   21.0 %    ``req_ready`` to ``u_fetch.cand_count``
+   ===============  ========  ==========  ========  ==================================================
+
+The lane's worst path is the value weight multiply, which closes with 77 ps
+to spare. The stream's is the page header check, from the registered start
+of page through the tag, page and count compare to the load of the fill
+counter, and is within reach of the sizing that follows. At the top,
+``req_ready`` decides in the same cycle which page the fetch sequencer
+offers next (``cand_count``, ``cand_page``, ``open_pages`` and the rest).
+The interface allows the ready input only to load the output register, so
+this path should be moved behind a register or reduced to a select between
+two precomputed candidates. Hold at the fast corner is within -12 ps before
+the tree.
+
+One trial of the tree step on the lane, with the SRAM clock pins handled as
+in section 7, met setup and hold at both corners after repair. The repair
+added 5,984 hold buffers (7.4 % of the cell area), most of them at the
+accumulator macros' write data pins, which is where the strips of section 5
+leave room.

@@ -1,0 +1,35 @@
+# =====================================================================
+# config.mk
+# Head lane partition flow settings
+# =====================================================================
+
+export DESIGN_NAME = attn_lane
+LEVEL_SOURCES      = acc_ram.sv attn_lane.sv lane_*.sv
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE  = $(PROJECT_DIR)/constraints/attn_lane.func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# ---------------------------------------------------------------------
+# Accumulator macros
+# ---------------------------------------------------------------------
+export ADDITIONAL_LEFS      = $(KIT_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS      = $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_FAST_LIBS = $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY      = fake.*
+
+# ---------------------------------------------------------------------
+# Floorplan and power
+# ---------------------------------------------------------------------
+export DIE_AREA           = 0 0 $(PLAN_LANE_WIDTH) $(PLAN_LANE_HEIGHT)
+export CORE_AREA          = $(call inset,$(DIE_AREA))
+export PDN_TCL            = $(FLOW_DIR)/pdn_partition.tcl
+export MAX_ROUTING_LAYER  = M6
+export UTILIZATION_TARGET = 54
+export SCAN_CHAINS        = 2
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+export PLACE_DENSITY = 0.60

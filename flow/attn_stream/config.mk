@@ -1,0 +1,35 @@
+# =====================================================================
+# config.mk
+# Stream partition flow settings
+# =====================================================================
+
+export DESIGN_NAME = attn_stream
+LEVEL_SOURCES      = kv_page_ram.sv attn_stream.sv stream_*.sv
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE  = $(PROJECT_DIR)/constraints/attn_stream.func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# ---------------------------------------------------------------------
+# Page buffer macros
+# ---------------------------------------------------------------------
+export ADDITIONAL_LEFS      = $(KIT_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS      = $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_FAST_LIBS = $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY      = fake.*
+
+# ---------------------------------------------------------------------
+# Floorplan and power
+# ---------------------------------------------------------------------
+export DIE_AREA           = 0 0 $(PLAN_STREAM_WIDTH) $(PLAN_STREAM_HEIGHT)
+export CORE_AREA          = $(call inset,$(DIE_AREA))
+export PDN_TCL            = $(FLOW_DIR)/pdn_partition.tcl
+export MAX_ROUTING_LAYER  = M6
+export UTILIZATION_TARGET = 52
+export SCAN_CHAINS        = 2
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,49 @@
+# =====================================================================
+# config.mk
+# Tile top level flow settings
+# =====================================================================
+
+export DESIGN_NAME = attn_tile
+LEVEL_SOURCES      = attn_tile.sv tile_*.sv
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE  = $(PROJECT_DIR)/constraints/attn_tile.func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# ---------------------------------------------------------------------
+# Partition abstracts
+# ---------------------------------------------------------------------
+PARTITIONS = attn_lane attn_stream
+ABSTRACT   = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/base/$(1)
+
+export ADDITIONAL_LEFS      = $(foreach block,$(PARTITIONS),$(call ABSTRACT,$(block)).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach block,$(PARTITIONS),$(call ABSTRACT,$(block))_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach block,$(PARTITIONS),$(call ABSTRACT,$(block))_fast.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+export GDS_ALLOW_EMPTY      = fake.*
+
+# ---------------------------------------------------------------------
+# Floorplan and power
+# ---------------------------------------------------------------------
+TILE_WIDTH  := $(shell awk 'BEGIN { print $(PLAN_STREAM_WIDTH) + $(PLAN_CHANNEL) + $(PLAN_NOTCH_WIDTH) }')
+TILE_HEIGHT := $(shell awk 'BEGIN { print $(PLAN_LANE_HEIGHT) + $(PLAN_CHANNEL) + $(PLAN_STREAM_HEIGHT) }')
+NOTCH_X     := $(shell awk 'BEGIN { print $(PLAN_STREAM_WIDTH) + $(PLAN_CHANNEL) }')
+NOTCH_Y     := $(shell awk 'BEGIN { print $(TILE_HEIGHT) - $(PLAN_NOTCH_HEIGHT) }')
+
+# The router takes the northeast corner, so the outline is an L. The
+# utilization counts the top's own cells over the area that the
+# partitions leave.
+export DIE_AREA           = 0 0 $(TILE_WIDTH) 0 $(TILE_WIDTH) $(NOTCH_Y) \
+                            $(NOTCH_X) $(NOTCH_Y) $(NOTCH_X) $(TILE_HEIGHT) 0 $(TILE_HEIGHT)
+export CORE_AREA          = $(call inset,$(DIE_AREA))
+export PDN_TCL            = $(FLOW_DIR)/pdn_tile.tcl
+export MAX_ROUTING_LAYER  = M7
+export MACRO_ROWS_HALO_X  = 0.5
+export MACRO_ROWS_HALO_Y  = 0.5
+export UTILIZATION_TARGET = 16
+export SCAN_CHAINS        = 2
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+export PLACE_DENSITY = 0.50

@@ -1,0 +1,46 @@
+# =====================================================================
+# floorplan.tcl
+# Tile pins and notch keep-out
+# =====================================================================
+
+source $::env(FLOW_DIR)/pins.tcl
+
+# ---------------------------------------------------------------------
+# East-facing notch edge
+# ---------------------------------------------------------------------
+# Each ingress pin faces its stream pin across the kv channel, where
+# its port register sits.
+set slots [track_slots M4 [expr {$plan::notch_y + $plan::kv_start}] $plan::tile_height $plan::pin_step]
+set ports {}
+foreach bus $plan::kv_order {
+  lappend ports {*}[port_bits $bus]
+}
+place_row $ports east $plan::notch_x $slots
+
+# ---------------------------------------------------------------------
+# North-facing notch edge
+# ---------------------------------------------------------------------
+# clk stands nearest the inner corner, then reset, scan and the
+# command, fetch request and result links.
+set slots [track_slots M5 [expr {$plan::notch_x + $plan::tile_north_start}] $plan::tile_width $plan::pin_step]
+set ports {}
+foreach bus $plan::tile_north_order {
+  lappend ports {*}[port_bits $bus]
+}
+place_row $ports north $plan::notch_y $slots
+check_pins_placed
+
+# ---------------------------------------------------------------------
+# Notch keep-out
+# ---------------------------------------------------------------------
+# The router owns the notch, so it gets an obstruction on every metal
+# and a placement blockage. The global placer spreads cells over the
+# outline's bounding box and would otherwise put some there.
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+set notch [list $plan::notch_x $plan::notch_y $plan::tile_width $plan::tile_height]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  odb::dbObstruction_create $block $layer {*}[lmap value $notch {expr {round($value * $unit)}}]
+}
+create_blockage -region $notch
