@@ -41,6 +41,24 @@ The tile has three kinds of level, listed in the following table.
    head lane         ``attn_lane``    ``u_lane0``-``u_lane3``  4 ``fakeregfile_64x64``
    ================  ===============  =====================  ===========================
 
+The plan sized the levels at 10,000 cells for the top's own logic, 18,000
+for the stream partition and 22,000 for a lane. The following table gives the
+cells of the first synthesis at ``LANE_W`` = 8 (flow settings of the
+floorplan document), which are now the planned sizes. The lane and the stream
+partition came out larger because the dot product, the score multiply and
+the value path are exact at full width, and the normalizer has eight BF16
+converters. No function was added or removed to meet a number.
+
+.. table:: Planned cells
+
+   ================  ============  ==============  ========  ========
+   Level             First plan    Synthesis       Flops     Buffers
+   ================  ============  ==============  ========  ========
+   ``attn_tile``     10,000        11,441          5,390     694
+   ``attn_stream``   18,000        32,211          7,012     2,035
+   ``attn_lane``     22,000        34,417          5,830     2,152
+   ================  ============  ==============  ========  ========
+
 The package ``attn_pkg`` holds every constant that two levels share, because
 a hardened block takes no parameter override.
 
