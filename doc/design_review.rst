@@ -78,3 +78,31 @@ weight at most 1, an accumulator stays below 1,920 in its unit of 2^-20
 always read 0. The test that the plan asked for, a lane whose accumulator
 saturates, therefore has no input, and the model's precision cases stand in
 for it.
+
+The last mutant run on the tile (30 drawn over all modules, 20 in control
+logic) caught 28 and 18. The four survivors change nothing that an output can
+show. An inverted write clock of one accumulator macro writes half a cycle
+early, which only a read of the same word at the same edge could see, and the
+lanes never make one. A value-shift clamp at 31 in place of 63 gives the same
+zero term, because every shift of 32 or more already clears it. Two changes
+to the softmax stage's valid bit rewrite a register with its own value or one
+cycle late, while keys reach that stage at least 16 cycles apart.
+
+3 Known weaknesses
+==================
+
+The following weaknesses were found by probes and reasoning and are not yet
+fixed.
+
+- The RTL's immediate assertions are gated by the registered reset, which
+  itself starts at a random value in a simulation from random register
+  contents. Such a run can fire an assertion in the first cycle, before the
+  reset has acted. Sign-off's RTL runs start from zero and its gate-level
+  runs carry no assertions, so neither is affected.
+- No bench run produces a page buffer port conflict, so the ``port_waits``
+  count and the issue's branch for two pending keys are never exercised. The
+  design predicts zero, and every status response checks that.
+- The short-sequence figure is 14.7 bytes a cycle at ``L`` = 64, below the
+  plan's 15.2, because the gap between sequences is about 89 cycles and not
+  52. The workload goal of 15.5 at 256 tokens or more is met with 15.585, a
+  margin of 0.5 %.
