@@ -110,26 +110,29 @@ module tile_fetch
   logic                cand_newest;
   logic                cand_last;
 
-  logic [FREE_W-1:0]   free_slots;
-  logic [OPEN_W-1:0]   open_pages;
-  logic                room;
+  logic                can_issue;
   logic                issue;
+  logic                cand_refill;
+  logic                cand_take;
 
-  assign room      = free_slots >= FREE_W'(cand_count) && open_pages < OPEN_W'(MAX_PAGES);
-  assign issue     = cand_valid && room && (!req_valid || req_ready);
-  assign load_next = next_valid && (!cand_valid || (issue && cand_last));
+  // req_ready arrives late in the cycle, so it only qualifies issue, and
+  // issue only drives register enables. The values that issue loads and
+  // the room check are settled from registers before it arrives.
+  assign issue = can_issue && (!req_valid || req_ready);
+
+  // an empty candidate fills without waiting for issue
+  assign cand_refill = !cand_valid || cand_last;
+  assign cand_take   = cand_valid ? issue : next_valid;
+  assign load_next   = next_valid && cand_refill && cand_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
-    end else if (load_next) begin
-      cand_valid <= 1'b1;
-    end else if (issue && cand_last) begin
-      cand_valid <= 1'b0;
+    end else if (cand_take) begin
+      cand_valid <= next_valid || !cand_refill;
     end
   end
 
-  // order 0, P-1, 1, 2, ..., P-2
   always_ff @(posedge clk) begin
     if (load_next) begin
       cand_tag        <= next_tag;
@@ -137,27 +140,48 @@ module tile_fetch
       cand_handle     <= next_handle;
       cand_last_page  <= next_last_page;
       cand_last_count <= next_last_count;
-      cand_page       <= '0;
-      cand_count      <= next_single ? next_last_count : FULL_COUNT;
-      cand_left       <= next_last_page;
-      cand_first      <= 1'b1;
-      cand_newest     <= 1'b0;
-      cand_last       <= next_single;
-    end else if (issue) begin
-      cand_left   <= cand_left - PAGE_W'(1);
-      cand_first  <= 1'b0;
-      cand_newest <= cand_first;
-      cand_last   <= cand_left == PAGE_W'(1);
-      if (cand_first) begin
-        cand_page  <= cand_last_page;
-        cand_count <= cand_last_count;
-      end else if (cand_newest) begin
-        cand_page  <= PAGE_W'(1);
-        cand_count <= FULL_COUNT;
-      end else begin
-        cand_page  <= cand_page + PAGE_W'(1);
-        cand_count <= FULL_COUNT;
-      end
+    end
+  end
+
+  // Following candidate
+  logic [PAGE_W-1:0] follow_page;
+  logic [CNT_W-1:0]  follow_count;
+  logic [PAGE_W-1:0] follow_left;
+  logic              follow_first;
+  logic              follow_newest;
+  logic              follow_last;
+
+  // order 0, P-1, 1, 2, ..., P-2
+  always_comb begin
+    follow_left   = cand_left - PAGE_W'(1);
+    follow_first  = 1'b0;
+    follow_newest = cand_first;
+    follow_last   = cand_left == PAGE_W'(1);
+    follow_page   = cand_page + PAGE_W'(1);
+    follow_count  = FULL_COUNT;
+    if (cand_refill) begin
+      follow_left   = next_last_page;
+      follow_first  = 1'b1;
+      follow_newest = 1'b0;
+      follow_last   = next_single;
+      follow_page   = '0;
+      follow_count  = next_single ? next_last_count : FULL_COUNT;
+    end else if (cand_first) begin
+      follow_page  = cand_last_page;
+      follow_count = cand_last_count;
+    end else if (cand_newest) begin
+      follow_page = PAGE_W'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cand_take) begin
+      cand_page   <= follow_page;
+      cand_count  <= follow_count;
+      cand_left   <= follow_left;
+      cand_first  <= follow_first;
+      cand_newest <= follow_newest;
+      cand_last   <= follow_last;
     end
   end
 
@@ -165,21 +189,66 @@ module tile_fetch
   // Slots and open pages
   // ===================================================================
 
-  logic [FREE_W-1:0] free_released;
+  // Each cycle registers the slot count, page count and room check for
+  // both outcomes of issue, and pc_page_valid, which is issue registered,
+  // selects the one that happened. No counter therefore waits for req_ready.
+  logic [FREE_W-1:0] free_if_held;
+  logic [FREE_W-1:0] free_if_issued;
+  logic [OPEN_W-1:0] open_if_held;
+  logic [OPEN_W-1:0] open_if_issued;
+  logic              room_if_held;
+  logic              room_if_issued;
 
-  assign free_released = free_slots + FREE_W'(release_slot);
+  logic [FREE_W-1:0] free_slots;
+  logic [OPEN_W-1:0] open_pages;
+
+  assign free_slots = pc_page_valid ? free_if_issued : free_if_held;
+  assign open_pages = pc_page_valid ? open_if_issued : open_if_held;
+  assign can_issue  = pc_page_valid ? room_if_issued : room_if_held;
+
+  // Next cycle's counts
+  logic [FREE_W-1:0] free_held;
+  logic [FREE_W-1:0] free_issued;
+  logic [OPEN_W-1:0] open_held;
+  logic [OPEN_W-1:0] open_issued;
+
+  assign free_held   = free_slots + FREE_W'(release_slot);
+  assign free_issued = free_held - FREE_W'(cand_count);
+  assign open_held   = open_pages - OPEN_W'(page_done);
+  assign open_issued = open_pages + OPEN_W'(!page_done);
+
+  // Next cycle's room
+  logic             held_valid;
+  logic [CNT_W-1:0] held_count;
+  logic             issued_valid;
+  logic [FREE_W:0]  held_spare;
+  logic [FREE_W:0]  issued_spare;
+  logic             room_held;
+  logic             room_issued;
+
+  assign held_valid   = cand_valid || next_valid;
+  assign held_count   = cand_valid ? cand_count : follow_count;
+  assign issued_valid = next_valid || !cand_refill;
+  assign held_spare   = (FREE_W+1)'(free_slots) + (FREE_W+1)'(release_slot) - (FREE_W+1)'(held_count);
+  assign issued_spare = (FREE_W+1)'(free_slots) + (FREE_W+1)'(release_slot) - (FREE_W+1)'(cand_count) - (FREE_W+1)'(follow_count);
+  assign room_held    = held_valid && !held_spare[FREE_W] && open_held < OPEN_W'(MAX_PAGES);
+  assign room_issued  = issued_valid && !issued_spare[FREE_W] && open_issued < OPEN_W'(MAX_PAGES);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_slots <= FREE_W'(SLOTS);
-      open_pages <= '0;
+      free_if_held   <= FREE_W'(SLOTS);
+      free_if_issued <= FREE_W'(SLOTS);
+      open_if_held   <= '0;
+      open_if_issued <= '0;
+      room_if_held   <= 1'b0;
+      room_if_issued <= 1'b0;
     end else begin
-      if (issue) begin
-        free_slots <= free_released - FREE_W'(cand_count);
-      end else begin
-        free_slots <= free_released;
-      end
-      open_pages <= open_pages + OPEN_W'(issue) - OPEN_W'(page_done);
+      free_if_held   <= free_held;
+      free_if_issued <= free_issued;
+      open_if_held   <= open_held;
+      open_if_issued <= open_issued;
+      room_if_held   <= room_held;
+      room_if_issued <= room_issued;
     end
   end
 
@@ -220,6 +289,7 @@ module tile_fetch
     if (rst_n) begin
       assert (!(push && next_valid));
       assert (free_slots <= FREE_W'(SLOTS));
+      assert (can_issue == (cand_valid && free_slots >= FREE_W'(cand_count) && open_pages < OPEN_W'(MAX_PAGES)));
       assert (!(page_done && open_pages == '0));
     end
   end

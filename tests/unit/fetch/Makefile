@@ -22,6 +22,7 @@ run: $(BUILD)/Vfetch_tb
 	done
 
 $(BUILD)/Vfetch_tb: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing --assert -Wno-fatal \
 	  --top-module fetch_tb -Mdir $(BUILD) -o Vfetch_tb -j 2 $(SOURCES)
 

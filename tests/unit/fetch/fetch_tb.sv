@@ -104,6 +104,8 @@ module fetch_tb;
   int  page_waits;
   int  max_open;
   int  joins;
+  int  release_issues;
+  int  done_issues;
 
   // stimulus controls
   int  drain_rate;
@@ -217,6 +219,12 @@ module fetch_tb;
       end
 
       // slots and pages of this cycle
+      if (pc_page_valid && release_d2) begin
+        release_issues++;
+      end
+      if (pc_page_valid && done_d2) begin
+        done_issues++;
+      end
       free_model = free_model - (pc_page_valid ? int'(pc_page_cnt) : 0) + int'(release_d2);
       open_model = open_model + int'(pc_page_valid) - int'(done_d2);
       release_d2 = release_d1;
@@ -322,9 +330,19 @@ module fetch_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
+  // with the request port stalled, one token leaves the page buffer and
+  // the held request goes one cycle later, in the cycle that counts it
+  task automatic release_then_ready();
+    @(posedge clk);
+    drain_one = 1'b1;
+    @(posedge clk);
+    ready_rate = 100;
+  endtask
+
   int seed;
   int tag;
   int issued_before;
+  int events_before;
   int lengths [] = '{1, 64, 65, 257, 128, 129, 192};
 
   initial begin
@@ -380,6 +398,55 @@ module fetch_tb;
     drain_rate = 100;
     settle();
 
+    // a slot released in the cycle of an issue serves the following page:
+    // page 1 of L = 66 needs the two slots left after page 0 and the release
+    drain_rate = 0;
+    ready_rate = 0;
+    issued_before = issued;
+    events_before = release_issues;
+    send(tag++, 63);
+    send(tag++, 66);
+    hold_cycles(4);
+    release_then_ready();
+    hold_cycles(8);
+    if (release_issues != events_before + 1) begin
+      fail("the slot release did not fall in the cycle of an issue");
+    end
+    if (issued - issued_before != 3) begin
+      fail($sformatf("%0d pages sent with a slot released in the cycle of an issue, expected 3",
+                     issued - issued_before));
+    end
+    drain_rate = 100;
+    settle();
+
+    // page done in the cycle of an issue
+    drain_rate = 0;
+    ready_rate = 0;
+    events_before = done_issues;
+    send(tag++, 1);
+    send(tag++, 1);
+    hold_cycles(4);
+    release_then_ready();
+    hold_cycles(4);
+    if (done_issues != events_before + 1) begin
+      fail("the page done did not fall in the cycle of an issue");
+    end
+    drain_rate = 100;
+    settle();
+
+    // an empty candidate checks room with the count of its new page: 20
+    // tokens fit in the 28 free slots, the 36 of the previous page would not
+    drain_rate = 0;
+    send(tag++, 100);
+    hold_cycles(4);
+    send(tag++, 20);
+    hold_cycles(8);
+    if (free_model != 8) begin
+      fail($sformatf("%0d slots free after L = 100 and L = 20, expected 8", free_model));
+    end
+    drain_rate = 100;
+    settle();
+
     // page limit: the ninth page of ten tokens waits for a page done
     drain_rate = 0;
     issued_before = issued;
@@ -389,6 +456,21 @@ module fetch_tb;
     hold_cycles(40);
     if (issued - issued_before != MAX_PAGES) begin
       fail($sformatf("%0d pages sent against the page limit of %0d", issued - issued_before, MAX_PAGES));
+    end
+    drain_rate = 100;
+    settle();
+
+    // page limit: the last page of a two-page sequence waits right after its first
+    drain_rate = 0;
+    issued_before = issued;
+    for (int index = 0; index < MAX_PAGES - 1; index++) begin
+      send(tag++, 1);
+    end
+    send(tag++, 65);
+    hold_cycles(40);
+    if (issued - issued_before != MAX_PAGES) begin
+      fail($sformatf("%0d pages sent against the page limit of %0d after a first page",
+                     issued - issued_before, MAX_PAGES));
     end
     drain_rate = 100;
     settle();
@@ -417,8 +499,8 @@ module fetch_tb;
     if (page_waits == 0 || max_open != MAX_PAGES) begin
       fail($sformatf("page limit not reached, at most %0d open", max_open));
     end
-    $display("requests %0d, descriptors %0d, cycles held by slots %0d, by the page limit %0d, joins %0d",
-             issued, pushed, slot_waits, page_waits, joins);
+    $display("requests %0d, descriptors %0d, cycles held by slots %0d, by the page limit %0d, joins %0d, issues with a release %0d, with a page done %0d",
+             issued, pushed, slot_waits, page_waits, joins, release_issues, done_issues);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
