@@ -29,10 +29,14 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(BUILD)/flow/$(LEVEL_$(1)) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place cts grt route finish check-floorplan
 synth:           synth-lane synth-stream synth-tile
 floorplan:       floorplan-lane floorplan-stream floorplan-tile
 place:           place-lane place-stream place-tile
+cts:             cts-lane cts-stream cts-tile
+grt:             grt-lane grt-stream grt-tile
+route:           route-lane route-stream route-tile
+finish:          finish-lane finish-stream finish-tile
 check-floorplan: check-floorplan-lane check-floorplan-stream check-floorplan-tile
 
 # Synthesis
@@ -51,28 +55,48 @@ floorplan-lane floorplan-stream floorplan-tile: floorplan-%:
 place-lane place-stream place-tile: place-%:
 	$(call orfs,$*) place
 
-# Partition abstracts for the top, one timing view a session. Views of
-# the floorplanned partitions serve the top's synthesis, and those of
-# the placed partitions its placement. Each is made again only when its
-# source is newer.
-results  = $(BUILD)/flow/$(LEVEL_$(1))/results/asap7/$(LEVEL_$(1))/base
-abstract = $(call orfs,$(1)) ABSTRACT_SOURCE=$(2) CORNERS=$(3) \
-  RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(3) run
-fresh    = [ $(call results,$(1))/$(2).odb -nt $(call results,$(1))/$(LEVEL_$(1)).lef ]
+# Clock tree with its timing repair
+.PHONY: cts-lane cts-stream cts-tile
+cts-lane cts-stream cts-tile: cts-%:
+	$(call orfs,$*) cts
 
-.PHONY: views-lane views-stream abstract-lane abstract-stream
-views-lane views-stream: views-%: floorplan-%
-	if $(call fresh,$*,2_floorplan); then \
-	  $(call abstract,$*,2_floorplan,slow) && $(call abstract,$*,2_floorplan,fast); \
+# Global route, judged before the detailed route is started
+.PHONY: grt-lane grt-stream grt-tile
+grt-lane grt-stream grt-tile: grt-%:
+	$(call orfs,$*) grt
+
+# Detailed route, antenna repair and fill
+.PHONY: route-lane route-stream route-tile
+route-lane route-stream route-tile: route-%:
+	$(call orfs,$*) route
+
+# Final database, netlist and GDS
+.PHONY: finish-lane finish-stream finish-tile
+finish-lane finish-stream finish-tile: finish-%:
+	$(call orfs,$*) finish
+
+# Partition abstracts for the top, from the routed partition with
+# extracted parasitics, one timing view a session. They are made again
+# only when the routed database is newer.
+VIEWS    := $(BUILD)/flow/views
+results   = $(BUILD)/flow/$(LEVEL_$(1))/results/asap7/$(LEVEL_$(1))/base
+abstract  = $(call orfs,$(1)) ABSTRACT_SOURCE=6_final CORNERS=$(2) VIEWS_DIR=$(VIEWS) \
+  RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(2) run
+
+.PHONY: abstract-lane abstract-stream
+abstract-lane abstract-stream: abstract-%: finish-%
+	if [ $(call results,$*)/6_final.odb -nt $(VIEWS)/$(LEVEL_$*).lef ]; then \
+	  $(call abstract,$*,slow) && $(call abstract,$*,fast) && $(call abstract,$*,typical); \
 	fi
 
-abstract-lane abstract-stream: abstract-%: place-%
-	if $(call fresh,$*,3_place); then \
-	  $(call abstract,$*,3_place,slow) && $(call abstract,$*,3_place,fast); \
-	fi
+synth-tile: abstract-lane abstract-stream
 
-synth-tile:                 views-lane views-stream
-floorplan-tile place-tile:  abstract-lane abstract-stream
+# Supply feed points of the tile's bumps, from its power grid, for the
+# [power] table of the tile's sign-off configuration
+.PHONY: bumps-tile
+bumps-tile: floorplan-tile
+	$(call orfs,tile) BUMPS_FILE=$(BUILD)/flow/attn_tile/bumps.toml \
+	  RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps run
 
 # ---------------------------------------------------------------------
 # Floorplan check

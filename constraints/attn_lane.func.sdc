@@ -50,10 +50,21 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set inputs  [get_ports {rst_n scan_en scan_in[*] sl_* ql_* dg_grant}]
-set outputs [get_ports {scan_out[*] dr_*}]
+set inputs  [get_ports {rst_n scan_en sl_* ql_* dg_grant}]
+set outputs [get_ports {dr_*}]
 
 set_input_delay  {*}$outside -max 550 $inputs
 set_input_delay  {*}$outside -min 0   $inputs
 set_output_delay {*}$outside -max 550 $outputs
 set_output_delay {*}$outside -min 0   $outputs
+
+# Scan ports run straight to tile ports across the top, whose own
+# budgets leave the partition 270 ps inside on each side. The chains
+# therefore start and end next to their pins.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+set_input_delay  {*}$outside -max 700 $scan_inputs
+set_input_delay  {*}$outside -min 0   $scan_inputs
+set_output_delay {*}$outside -max 700 $scan_outputs
+set_output_delay {*}$outside -min 0   $scan_outputs

@@ -50,13 +50,24 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set inputs  [get_ports {rst_n scan_en scan_in[*] kv_* dr*_* nr_credit
+set inputs  [get_ports {rst_n scan_en kv_* dr*_* nr_credit
                          pc_page_valid pc_page_tag[*] pc_page_num[*] pc_page_cnt[*]
                          pc_page_first pc_page_last pc_qload}]
-set outputs [get_ports {scan_out[*] sl*_* dg*_grant nr_valid nr_last nr_data[*]
+set outputs [get_ports {sl*_* dg*_grant nr_valid nr_last nr_data[*]
                          pc_release pc_page_done pc_seq_start pc_drop pc_port_wait}]
 
 set_input_delay  {*}$outside -max 550 $inputs
 set_input_delay  {*}$outside -min 0   $inputs
 set_output_delay {*}$outside -max 550 $outputs
 set_output_delay {*}$outside -min 0   $outputs
+
+# Scan ports run straight to tile ports across the top, whose own
+# budgets leave the partition 270 ps inside on each side. The chains
+# therefore start and end next to their pins.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+set_input_delay  {*}$outside -max 700 $scan_inputs
+set_input_delay  {*}$outside -min 0   $scan_inputs
+set_output_delay {*}$outside -max 700 $scan_outputs
+set_output_delay {*}$outside -min 0   $scan_outputs

@@ -21,13 +21,13 @@ notch edge.
 
 .. code-block:: text
 
-   y=339.12 +----------------------------+---+ . . . . . . . . . . . .
+   y=330.48 +----------------------------+---+ . . . . . . . . . . . .
             | stream partition           |kv |          notch
             | 8 page buffer macros along |   |        (router)
             | the north edge             |   |
-   y=203.04 |                            |   +---------------------+
+   y=198.72 |                            |   +---------------------+
             |                            |      top region         |
-   y=172.80 +----------------------------+                         |
+   y=164.16 +----------------------------+                         |
             +-------+ +-------+ +-----------+ +-------+            |
             |lane 0 | |lane 1 | |lane 2     | |lane 3 |            |
             |       | |       | |           | |       |            |
@@ -42,13 +42,13 @@ of each block in tile coordinates (um).
    =============  ========  ========  =========  =========
    Block          x         y         Width      Height
    =============  ========  ========  =========  =========
-   tile outline   0         0         288.576    339.12
-   notch          192.240   203.04    96.336     136.08
-   ``u_stream``   0         172.80    183.600    166.32
-   ``u_lane0``    0         0         61.776     164.16
-   ``u_lane1``    70.416    0         61.776     164.16
-   ``u_lane2``    140.832   0         61.776     164.16
-   ``u_lane3``    211.248   0         61.776     164.16
+   tile outline   0         0         288.576    330.48
+   notch          192.240   198.72    96.336     131.76
+   ``u_stream``   0         164.16    183.600    166.32
+   ``u_lane0``    0         0         61.776     155.52
+   ``u_lane1``    70.416    0         61.776     155.52
+   ``u_lane2``    140.832   0         61.776     155.52
+   ``u_lane3``    211.248   0         61.776     155.52
    =============  ========  ========  =========  =========
 
 The sizes are set in one place for every level (``flow/plan.mk``), and the
@@ -60,22 +60,23 @@ hooks derive all positions, pin rows and strap positions from them.
 2.1 Area
 --------
 
-Each partition is sized from its first synthesis. Utilization counts cells
-and macros over the partition's area, as sign-off does, and starts at 54 % in
-the lanes and 52 % in the stream. The following table gives the figures.
+Each partition is sized from its synthesis. The starting utilization of a
+partition is its synthesized standard-cell area plus its macro area over its
+core area (the outline less the inset of one row and four sites on every
+side). The specification starts the lanes at 54 % and the stream at 52 %. The
+following table gives the figures of the current netlists.
 
-.. table:: Partition area at first synthesis
+.. table:: Partition area at synthesis
 
    ===============  ========  ===========  ===========  ===========  ==========
-   Level            Cells     Cell area    Macro area   Outline      Start
+   Level            Cells     Cell area    Macro area   Core         Start
    ===============  ========  ===========  ===========  ===========  ==========
-   ``attn_lane``    34,417    4,543 um2    936 um2      10,141 um2   54.0 %
-   ``attn_stream``  32,211    4,661 um2    11,236 um2   30,536 um2   52.1 %
-   ``attn_tile``    11,441    2,211 um2    none         none         none
+   ``attn_lane``    30,839    4,213 um2    936 um2      9,507 um2    54.2 %
+   ``attn_stream``  34,334    4,715 um2    11,236 um2   30,366 um2   52.5 %
    ===============  ========  ===========  ===========  ===========  ==========
 
 Scan replacement adds 0.073 um2 to each flop (``SDFHx1`` against
-``DFFHQNx1``), which is 4.2 points in a lane and 1.7 points in the stream.
+``DFFHQNx1``), which is about 4 points in a lane and 2 points in the stream.
 Port buffers and taps add about one point more. The floorplan check therefore
 accepts a placed utilization from 2 points below to 10 points above the start.
 
@@ -85,9 +86,9 @@ accepts a placed utilization from 2 points below to 10 points above the start.
 A lane has 542 interface pins, all on its north edge, on every second M3
 track (0.072 um). The row spans 39.0 um from 2 um inside the west corner. The
 width of 61.776 um takes the row and leaves 45 um for the datapath between
-the two macro stacks, and the height of 164.16 um gives the area. The height
-is a multiple of 8.64 um so that, with one 8.64 um channel, the stream's
-origin lies on the M4 and M6 tracks of the top.
+the two macro stacks. The height of 155.52 um (18 x 8.64 um) gives the area
+of section 2.1. The height is a multiple of 8.64 um so that, with one 8.64 um
+channel, the stream's origin lies on the M4 and M6 tracks of the top.
 
 2.3 Stream shape
 ----------------
@@ -97,32 +98,35 @@ lie under it, which needs a width of at least 2 x 70.416 + 41.0 = 181.8 um.
 The east edge below the notch must carry lane 3's 465 pins, the 131 result
 pins, 34 page control pins and 7 clock, reset and scan pins, 637 in all. With
 M4 pins on every second track and M6 pins on every track that no supply strap
-covers, an edge takes about 23 pins per um, so this segment needs 28 um and
-is planned at 30 um. The notch bottom lies at 60 % of the tile height, so
+covers, an edge takes about 23 pins per um, so this segment needs 28 um, and
+30 um are planned. The notch bottom lies at 60 % of the tile height, so
 
-    0.6 x (172.80 + H) - 172.80 >= 30, that is H >= 165.2 um.
+    0.6 x (164.16 + H) - 164.16 >= 30, that is H >= 159.5 um.
 
-A height of 166.32 um (a multiple of 2.16 um, so that the north-flush macros
-keep their pins on M4 tracks) and a width of 183.6 um give 30,536 um2.
+The area sets a larger height. A height of 166.32 um (a multiple of 2.16 um,
+so that the north-flush macros keep their pins on M4 tracks) and a width of
+183.6 um give 30,536 um2.
 
 3 Outline and channels
 ======================
 
 The tile width is the stream, the kv channel and the notch:
 183.600 + 8.640 + 96.336 = 288.576 um, with the notch a third of it. The
-height is a lane, a channel and the stream: 164.16 + 8.64 + 166.32 =
-339.12 um, and the notch is 136.08 um of it (40.1 %). The outline covers
-84,753 um2, of which the partitions take 71,101 um2 and the top has
-13,652 um2 for its own cells, 16 % filled at first synthesis.
+height is a lane, a channel and the stream: 155.52 + 8.64 + 166.32 =
+330.48 um. The notch takes 40 % of it, rounded to whole 2.16 um rows, which
+is 131.76 um (39.9 %). Its bottom edge then lies 34.56 um above the stream's
+bottom edge, which leaves the east-edge pins of section 2.3 their 30 um. The
+outline covers 82,675 um2, of which the partitions take 68,966 um2 and the
+top has 13,710 um2 for its own cells.
 
 Every channel is 8.64 um wide, within the limit of 12 um, and has 7.6 um of
 rows between the blocks' keep-outs for repeaters. It carries the ``ql_`` bus,
 which is the only bus that runs along a channel: 70 wires against 180 M4 and
-135 M6 tracks. The pins of the stream's south edge and of the lanes' north edges
-face each other across the channel on the same M3 tracks, so those buses
-cross it straight.
+135 M6 tracks. The pins of the stream's south edge and of the lanes' north
+edges face each other across the channel on the same M3 tracks, so those
+buses cross it straight.
 
-The top region is 96.3 um wide and 30.2 um high, with a column of 15.6 um
+The top region is 96.3 um wide and 34.6 um high, with a column of 15.6 um
 beside lane 3 below it. Lane 3's buses turn there from the stream's east
 edge to the lane's north edge, and the result buffer, the command decoder and
 the fetch sequencer sit between the ``nr_`` pins and the tile's ``res_``
@@ -213,19 +217,68 @@ each rail, VDD and VSS offset by 25 um.
 7 Clocking
 ==========
 
+7.1 Trees
+---------
+
 The clock enters at ``clk`` at the inner notch corner. The top's tree runs to
 the five partition clock pins and to the top's registers. Each partition
 builds its own tree, with LVT buffers and clock wires estimated on M5 and
-above. The SRAM clock pins are taken off the net before the tree is built and
-joined afterwards to the nearest leaf buffer that drives flops, so that the
-SRAMs are clocked with their neighbouring registers rather than on a macro
-tree of their own.
+above. The tree builder puts every clock gate on a tree of its own, which it
+balances against the ungated registers.
+
+Every partition is brought to one insertion delay, so that the top can clock
+all of them from one branch. The following table gives the mean register
+latency at the slow corner after the tree. The stream's tree sets the target,
+and each lane reaches it with root buffers (``BUFx4_ASAP7_75t_L``) between
+its clock pin and its tree.
+
+.. table:: Partition insertion delay, slow corner
+
+   ===============  ==========  ============  ============
+   Level            Own tree    Root buffers  Mean latency
+   ===============  ==========  ============  ============
+   target           none        none          455 ps
+   ``attn_lane``    352 ps      6             458 ps
+   ``attn_stream``  452 ps      0             452 ps
+   ===============  ==========  ============  ============
+
+The target is ``PLAN_INSERTION_DELAY`` in ``flow/plan.mk``. At the top the
+tree builder reads each partition's latency from its timing view and starts
+the partition's branch that much earlier, so that the top's registers are
+clocked on a branch delayed by the partitions' insertion delay, and a top
+register and a partition register see the same arrival.
+
+7.2 SRAM clocks
+---------------
+
+An SRAM needs its inputs held 50 ps after its clock at every corner, and its
+write data come from registers with no logic in between. The SRAM clock pins
+are therefore taken off the net before the tree is built. Afterwards each
+SRAM gets a ``BUFx4_ASAP7_75t_L`` beside its clock pin, fed from the nearest
+ungated tree net that arrives 70 ps (fast corner) before the earliest
+register that drives the SRAM. The SRAM is clocked about 80 ps (slow corner)
+ahead of its registers, which also gives its read data more time. Nets behind
+a clock gate are never used, because the SRAM must see every edge.
+
+7.3 Scan order
+--------------
+
+The chains are stitched in placement order (section 9), which crosses from
+one clock branch to another at almost every stage. A ``QN`` to ``SI`` hop has
+only the clock to output delay against the skew between two branches, and
+these hops were most of the hold repair. Once the tree exists each chain is
+walked again with the same flops, one leaf net at a time, leaves in 10 um
+vertical strips. The walk is closed into a loop and opened at the leaf
+nearest the scan input, so that both ends of the chain lie next to the scan
+pins.
+
+7.4 Repair
+----------
 
 After the tree the constraints are read again, so that the port budgets
 count from the mean clock arrival at the registers, and timing is repaired at
-both corners with a hold margin of 10 ps. The top's registers will sit on a
-branch delayed by the partitions' common insertion delay, so that a top
-register and a partition register see the same arrival.
+both corners with a hold margin of 10 ps. Section 11 gives the hold buffers
+that each step left.
 
 8 Timing budgets
 ================
@@ -258,14 +311,22 @@ the ``ql_`` bus, owns both the source share and the wire, 550 ps for up to
 the shift mode the same split of 10.0 ns gives 5,050 ps. The minimum delay is
 0, because every source is a register. The following table gives the budgets.
 
+The scan ports are the exception. Each partition's ``scan_in`` and
+``scan_out`` run straight to tile ports, whose own budgets (450 ps in, 500 ps
+out) leave 520 ps and 470 ps for the partition and up to 200 um of wire
+across the top. These ports therefore keep 170 ps inside the partition, an
+external delay of 800 ps, and the chains start and end beside them
+(section 7.3). The following table gives the budgets.
+
 .. table:: Partition port budgets
 
-   =======  ==========  ==========  ==========
-   Mode     Input max   Output max  Min
-   =======  ==========  ==========  ==========
-   func     550 ps      550 ps      0
-   shift    5,050 ps    5,050 ps    0
-   =======  ==========  ==========  ==========
+   =======  ================  ==========  ==========  ==========
+   Mode     Ports             Input max   Output max  Min
+   =======  ================  ==========  ==========  ==========
+   func     scan ports        800 ps      800 ps      0
+   func     every other port  550 ps      550 ps      0
+   shift    every port        5,050 ps    5,050 ps    0
+   =======  ================  ==========  ==========  ==========
 
 8.3 Constraints
 ---------------
@@ -319,22 +380,28 @@ and the shared ones in ``flow/common.mk``. Outputs land in
    ``place-LEVEL``             global placement with stitched chains and its
                                timing report at both corners, then port and
                                repair buffers and legal placement
-   ``views-lane``,             LEF and a timing view for each corner of the
-   ``views-stream``            floorplanned partition, read by the top's
-                               synthesis
-   ``abstract-lane``,          the same of the placed partition, read by the
-   ``abstract-stream``         top's floorplan and placement
+   ``cts-LEVEL``               clock tree, chain order, SRAM clocks, insertion
+                               delay and timing repair (section 7)
+   ``grt-LEVEL``               global route with its timing repair
+   ``route-LEVEL``             detailed route, antenna repair and fill
+   ``finish-LEVEL``            final database, netlist and GDS
+   ``abstract-lane``,          LEF and a timing view for each corner (slow,
+   ``abstract-stream``         fast, typical) of the routed partition, from
+                               extracted parasitics, in ``build/flow/views``
+   ``bumps-tile``              the tile's supply feed points for sign-off
    ``check-floorplan-LEVEL``   the placed level against this plan
    ==========================  ==================================================
 
 ``LEVEL`` is ``lane``, ``stream`` or ``tile``, and ``synth``, ``floorplan``,
-``place`` and ``check-floorplan`` alone run every level. The top's targets
-build the partitions' views first.
+``place``, ``cts``, ``grt``, ``route``, ``finish`` and ``check-floorplan``
+alone run every level. The top's synthesis builds the partitions' views
+first. Every stage keeps its database in the level's results folder.
 
-Until the partitions have a clock tree, their clock net reaches every
-register unbuffered and the timing view would carry over a nanosecond of
-insertion. These views therefore have their clock tree paths set to zero,
-and the top's timing on them is an estimate.
+Each timing view is written in a session with one corner loaded, from a copy
+of the constraints without ``set_driving_cell``. With several corners in a
+session every view took the slow corner's clock to output delays, and a
+driving cell on the clock port counted into every arc, which hides hold from
+the top.
 
 The floorplan check fails unless the placed utilization lies within the
 window of section 2.1, every pin lies on the edge planned for its bus, every

@@ -32,9 +32,12 @@ export CLOCK_GATE_MIN_FLOPS = 8
 # ---------------------------------------------------------------------
 # Timing corners
 # ---------------------------------------------------------------------
+# The flow repairs at slow and fast. The typical corner serves the
+# partitions' timing views alone.
 export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
+export TYPICAL_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_TYPICAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 
@@ -69,3 +72,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_ROOT_DELAY_CELL    = BUFx4_ASAP7_75t_L

@@ -13,7 +13,7 @@
 # Partitions
 # ---------------------------------------------------------------------
 export PLAN_LANE_WIDTH    = 61.776
-export PLAN_LANE_HEIGHT   = 164.16
+export PLAN_LANE_HEIGHT   = 155.52
 export PLAN_STREAM_WIDTH  = 183.600
 export PLAN_STREAM_HEIGHT = 166.32
 
@@ -22,4 +22,12 @@ export PLAN_STREAM_HEIGHT = 166.32
 # ---------------------------------------------------------------------
 export PLAN_CHANNEL       = 8.64
 export PLAN_NOTCH_WIDTH   = 96.336
-export PLAN_NOTCH_HEIGHT  = 136.08
+export PLAN_NOTCH_HEIGHT  = 131.76
+
+# ---------------------------------------------------------------------
+# Clock
+# ---------------------------------------------------------------------
+# Mean register latency of every partition at the slow corner, in ps.
+# The stream's own tree sets it, and the lanes are brought up to it
+# with root buffers.
+export PLAN_INSERTION_DELAY = 455

@@ -62,7 +62,8 @@ foreach inst [$block getInsts] {
 if {$level eq "attn_tile"} {
   set utilization [expr {100.0 * $cells / ($outline - $macros)}]
 } else {
-  set utilization [expr {100.0 * ($cells + $macros) / $outline}]
+  set core [$block getCoreArea]
+  set utilization [expr {100.0 * ($cells + $macros) / ([um [$core dx]] * [um [$core dy]])}]
 }
 set target $::env(UTILIZATION_TARGET)
 puts [format "utilization %.1f %% against a start of %s %%" $utilization $target]

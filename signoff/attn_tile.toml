@@ -11,7 +11,7 @@ patience = 3
 results = "build/flow/attn_tile/results/asap7/attn_tile/base"
 lane    = "build/flow/attn_lane/results/asap7/attn_lane/base"
 stream  = "build/flow/attn_stream/results/asap7/attn_stream/base"
-views   = "build/views"
+views   = "build/flow/views"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -57,3 +57,465 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplanning and stitched after placement"
+
+# ---------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------
+# Activity of the workload run. The feed points are the M9 straps under
+# each bump's 16 um pad, VDD and VSS each on a 50 um grid, 25 um apart.
+# The lists below are written by flow/bumps.tcl (make bumps-tile).
+[power]
+mode     = "func"
+workload = "+case=workload +lat=200"
+sources.VDD = [
+  ["M9", 27.216, 19.000],
+  ["M9", 27.216, 23.000],
+  ["M9", 27.216, 27.000],
+  ["M9", 27.216, 31.000],
+  ["M9", 17.216, 19.000],
+  ["M9", 17.216, 23.000],
+  ["M9", 17.216, 27.000],
+  ["M9", 17.216, 31.000],
+  ["M9", 27.216, 69.000],
+  ["M9", 27.216, 73.000],
+  ["M9", 27.216, 77.000],
+  ["M9", 27.216, 81.000],
+  ["M9", 17.216, 69.000],
+  ["M9", 17.216, 73.000],
+  ["M9", 17.216, 77.000],
+  ["M9", 17.216, 81.000],
+  ["M9", 27.216, 119.000],
+  ["M9", 27.216, 123.000],
+  ["M9", 27.216, 127.000],
+  ["M9", 27.216, 131.000],
+  ["M9", 17.216, 119.000],
+  ["M9", 17.216, 123.000],
+  ["M9", 17.216, 127.000],
+  ["M9", 17.216, 131.000],
+  ["M9", 27.216, 169.000],
+  ["M9", 27.216, 173.000],
+  ["M9", 27.216, 177.000],
+  ["M9", 27.216, 181.000],
+  ["M9", 17.216, 169.000],
+  ["M9", 17.216, 173.000],
+  ["M9", 17.216, 177.000],
+  ["M9", 17.216, 181.000],
+  ["M9", 27.216, 219.000],
+  ["M9", 27.216, 223.000],
+  ["M9", 27.216, 227.000],
+  ["M9", 27.216, 231.000],
+  ["M9", 17.216, 219.000],
+  ["M9", 17.216, 223.000],
+  ["M9", 17.216, 227.000],
+  ["M9", 17.216, 231.000],
+  ["M9", 27.216, 269.000],
+  ["M9", 27.216, 273.000],
+  ["M9", 27.216, 277.000],
+  ["M9", 27.216, 281.000],
+  ["M9", 17.216, 269.000],
+  ["M9", 17.216, 273.000],
+  ["M9", 17.216, 277.000],
+  ["M9", 17.216, 281.000],
+  ["M9", 77.216, 19.000],
+  ["M9", 77.216, 23.000],
+  ["M9", 77.216, 27.000],
+  ["M9", 77.216, 31.000],
+  ["M9", 67.216, 19.000],
+  ["M9", 67.216, 23.000],
+  ["M9", 67.216, 27.000],
+  ["M9", 67.216, 31.000],
+  ["M9", 77.216, 69.000],
+  ["M9", 77.216, 73.000],
+  ["M9", 77.216, 77.000],
+  ["M9", 77.216, 81.000],
+  ["M9", 67.216, 69.000],
+  ["M9", 67.216, 73.000],
+  ["M9", 67.216, 77.000],
+  ["M9", 67.216, 81.000],
+  ["M9", 77.216, 119.000],
+  ["M9", 77.216, 123.000],
+  ["M9", 77.216, 127.000],
+  ["M9", 77.216, 131.000],
+  ["M9", 67.216, 119.000],
+  ["M9", 67.216, 123.000],
+  ["M9", 67.216, 127.000],
+  ["M9", 67.216, 131.000],
+  ["M9", 77.216, 169.000],
+  ["M9", 77.216, 173.000],
+  ["M9", 77.216, 177.000],
+  ["M9", 77.216, 181.000],
+  ["M9", 67.216, 169.000],
+  ["M9", 67.216, 173.000],
+  ["M9", 67.216, 177.000],
+  ["M9", 67.216, 181.000],
+  ["M9", 77.216, 219.000],
+  ["M9", 77.216, 223.000],
+  ["M9", 77.216, 227.000],
+  ["M9", 77.216, 231.000],
+  ["M9", 67.216, 219.000],
+  ["M9", 67.216, 223.000],
+  ["M9", 67.216, 227.000],
+  ["M9", 67.216, 231.000],
+  ["M9", 77.216, 269.000],
+  ["M9", 77.216, 273.000],
+  ["M9", 77.216, 277.000],
+  ["M9", 77.216, 281.000],
+  ["M9", 67.216, 269.000],
+  ["M9", 67.216, 273.000],
+  ["M9", 67.216, 277.000],
+  ["M9", 67.216, 281.000],
+  ["M9", 127.216, 19.000],
+  ["M9", 127.216, 23.000],
+  ["M9", 127.216, 27.000],
+  ["M9", 127.216, 31.000],
+  ["M9", 117.216, 19.000],
+  ["M9", 117.216, 23.000],
+  ["M9", 117.216, 27.000],
+  ["M9", 117.216, 31.000],
+  ["M9", 127.216, 69.000],
+  ["M9", 127.216, 73.000],
+  ["M9", 127.216, 77.000],
+  ["M9", 127.216, 81.000],
+  ["M9", 117.216, 69.000],
+  ["M9", 117.216, 73.000],
+  ["M9", 117.216, 77.000],
+  ["M9", 117.216, 81.000],
+  ["M9", 127.216, 119.000],
+  ["M9", 127.216, 123.000],
+  ["M9", 127.216, 127.000],
+  ["M9", 127.216, 131.000],
+  ["M9", 117.216, 119.000],
+  ["M9", 117.216, 123.000],
+  ["M9", 117.216, 127.000],
+  ["M9", 117.216, 131.000],
+  ["M9", 127.216, 169.000],
+  ["M9", 127.216, 173.000],
+  ["M9", 127.216, 177.000],
+  ["M9", 127.216, 181.000],
+  ["M9", 117.216, 169.000],
+  ["M9", 117.216, 173.000],
+  ["M9", 117.216, 177.000],
+  ["M9", 117.216, 181.000],
+  ["M9", 127.216, 219.000],
+  ["M9", 127.216, 223.000],
+  ["M9", 127.216, 227.000],
+  ["M9", 127.216, 231.000],
+  ["M9", 117.216, 219.000],
+  ["M9", 117.216, 223.000],
+  ["M9", 117.216, 227.000],
+  ["M9", 117.216, 231.000],
+  ["M9", 127.216, 269.000],
+  ["M9", 127.216, 273.000],
+  ["M9", 127.216, 277.000],
+  ["M9", 127.216, 281.000],
+  ["M9", 117.216, 269.000],
+  ["M9", 117.216, 273.000],
+  ["M9", 117.216, 277.000],
+  ["M9", 117.216, 281.000],
+  ["M9", 177.216, 19.000],
+  ["M9", 177.216, 23.000],
+  ["M9", 177.216, 27.000],
+  ["M9", 177.216, 31.000],
+  ["M9", 167.216, 19.000],
+  ["M9", 167.216, 23.000],
+  ["M9", 167.216, 27.000],
+  ["M9", 167.216, 31.000],
+  ["M9", 177.216, 69.000],
+  ["M9", 177.216, 73.000],
+  ["M9", 177.216, 77.000],
+  ["M9", 177.216, 81.000],
+  ["M9", 167.216, 69.000],
+  ["M9", 167.216, 73.000],
+  ["M9", 167.216, 77.000],
+  ["M9", 167.216, 81.000],
+  ["M9", 177.216, 119.000],
+  ["M9", 177.216, 123.000],
+  ["M9", 177.216, 127.000],
+  ["M9", 177.216, 131.000],
+  ["M9", 167.216, 119.000],
+  ["M9", 167.216, 123.000],
+  ["M9", 167.216, 127.000],
+  ["M9", 167.216, 131.000],
+  ["M9", 177.216, 169.000],
+  ["M9", 177.216, 173.000],
+  ["M9", 177.216, 177.000],
+  ["M9", 177.216, 181.000],
+  ["M9", 167.216, 169.000],
+  ["M9", 167.216, 173.000],
+  ["M9", 167.216, 177.000],
+  ["M9", 167.216, 181.000],
+  ["M9", 177.216, 219.000],
+  ["M9", 177.216, 223.000],
+  ["M9", 177.216, 227.000],
+  ["M9", 177.216, 231.000],
+  ["M9", 167.216, 219.000],
+  ["M9", 167.216, 223.000],
+  ["M9", 167.216, 227.000],
+  ["M9", 167.216, 231.000],
+  ["M9", 177.216, 269.000],
+  ["M9", 177.216, 273.000],
+  ["M9", 177.216, 277.000],
+  ["M9", 177.216, 281.000],
+  ["M9", 167.216, 269.000],
+  ["M9", 167.216, 273.000],
+  ["M9", 167.216, 277.000],
+  ["M9", 167.216, 281.000],
+  ["M9", 227.216, 19.000],
+  ["M9", 227.216, 23.000],
+  ["M9", 227.216, 27.000],
+  ["M9", 227.216, 31.000],
+  ["M9", 217.216, 19.000],
+  ["M9", 217.216, 23.000],
+  ["M9", 217.216, 27.000],
+  ["M9", 217.216, 31.000],
+  ["M9", 227.216, 69.000],
+  ["M9", 227.216, 73.000],
+  ["M9", 227.216, 77.000],
+  ["M9", 227.216, 81.000],
+  ["M9", 217.216, 69.000],
+  ["M9", 217.216, 73.000],
+  ["M9", 217.216, 77.000],
+  ["M9", 217.216, 81.000],
+  ["M9", 227.216, 119.000],
+  ["M9", 227.216, 123.000],
+  ["M9", 227.216, 127.000],
+  ["M9", 227.216, 131.000],
+  ["M9", 217.216, 119.000],
+  ["M9", 217.216, 123.000],
+  ["M9", 217.216, 127.000],
+  ["M9", 217.216, 131.000],
+  ["M9", 227.216, 169.000],
+  ["M9", 227.216, 173.000],
+  ["M9", 227.216, 177.000],
+  ["M9", 227.216, 181.000],
+  ["M9", 217.216, 169.000],
+  ["M9", 217.216, 173.000],
+  ["M9", 217.216, 177.000],
+  ["M9", 217.216, 181.000],
+  ["M9", 277.216, 19.000],
+  ["M9", 277.216, 23.000],
+  ["M9", 277.216, 27.000],
+  ["M9", 277.216, 31.000],
+  ["M9", 267.216, 19.000],
+  ["M9", 267.216, 23.000],
+  ["M9", 267.216, 27.000],
+  ["M9", 267.216, 31.000],
+  ["M9", 277.216, 69.000],
+  ["M9", 277.216, 73.000],
+  ["M9", 277.216, 77.000],
+  ["M9", 277.216, 81.000],
+  ["M9", 267.216, 69.000],
+  ["M9", 267.216, 73.000],
+  ["M9", 267.216, 77.000],
+  ["M9", 267.216, 81.000],
+  ["M9", 277.216, 119.000],
+  ["M9", 277.216, 123.000],
+  ["M9", 277.216, 127.000],
+  ["M9", 277.216, 131.000],
+  ["M9", 267.216, 119.000],
+  ["M9", 267.216, 123.000],
+  ["M9", 267.216, 127.000],
+  ["M9", 267.216, 131.000],
+  ["M9", 277.216, 169.000],
+  ["M9", 277.216, 173.000],
+  ["M9", 277.216, 177.000],
+  ["M9", 277.216, 181.000],
+  ["M9", 267.216, 169.000],
+  ["M9", 267.216, 173.000],
+  ["M9", 267.216, 177.000],
+  ["M9", 267.216, 181.000],
+]
+sources.VSS = [
+  ["M9", 52.216, 44.000],
+  ["M9", 52.216, 48.000],
+  ["M9", 52.216, 52.000],
+  ["M9", 52.216, 56.000],
+  ["M9", 42.216, 44.000],
+  ["M9", 42.216, 48.000],
+  ["M9", 42.216, 52.000],
+  ["M9", 42.216, 56.000],
+  ["M9", 52.216, 94.000],
+  ["M9", 52.216, 98.000],
+  ["M9", 52.216, 102.000],
+  ["M9", 52.216, 106.000],
+  ["M9", 42.216, 94.000],
+  ["M9", 42.216, 98.000],
+  ["M9", 42.216, 102.000],
+  ["M9", 42.216, 106.000],
+  ["M9", 52.216, 144.000],
+  ["M9", 52.216, 148.000],
+  ["M9", 52.216, 152.000],
+  ["M9", 52.216, 156.000],
+  ["M9", 42.216, 144.000],
+  ["M9", 42.216, 148.000],
+  ["M9", 42.216, 152.000],
+  ["M9", 42.216, 156.000],
+  ["M9", 52.216, 194.000],
+  ["M9", 52.216, 198.000],
+  ["M9", 52.216, 202.000],
+  ["M9", 52.216, 206.000],
+  ["M9", 42.216, 194.000],
+  ["M9", 42.216, 198.000],
+  ["M9", 42.216, 202.000],
+  ["M9", 42.216, 206.000],
+  ["M9", 52.216, 244.000],
+  ["M9", 52.216, 248.000],
+  ["M9", 52.216, 252.000],
+  ["M9", 52.216, 256.000],
+  ["M9", 42.216, 244.000],
+  ["M9", 42.216, 248.000],
+  ["M9", 42.216, 252.000],
+  ["M9", 42.216, 256.000],
+  ["M9", 52.216, 294.000],
+  ["M9", 52.216, 298.000],
+  ["M9", 52.216, 302.000],
+  ["M9", 52.216, 306.000],
+  ["M9", 42.216, 294.000],
+  ["M9", 42.216, 298.000],
+  ["M9", 42.216, 302.000],
+  ["M9", 42.216, 306.000],
+  ["M9", 102.216, 44.000],
+  ["M9", 102.216, 48.000],
+  ["M9", 102.216, 52.000],
+  ["M9", 102.216, 56.000],
+  ["M9", 92.216, 44.000],
+  ["M9", 92.216, 48.000],
+  ["M9", 92.216, 52.000],
+  ["M9", 92.216, 56.000],
+  ["M9", 102.216, 94.000],
+  ["M9", 102.216, 98.000],
+  ["M9", 102.216, 102.000],
+  ["M9", 102.216, 106.000],
+  ["M9", 92.216, 94.000],
+  ["M9", 92.216, 98.000],
+  ["M9", 92.216, 102.000],
+  ["M9", 92.216, 106.000],
+  ["M9", 102.216, 144.000],
+  ["M9", 102.216, 148.000],
+  ["M9", 102.216, 152.000],
+  ["M9", 102.216, 156.000],
+  ["M9", 92.216, 144.000],
+  ["M9", 92.216, 148.000],
+  ["M9", 92.216, 152.000],
+  ["M9", 92.216, 156.000],
+  ["M9", 102.216, 194.000],
+  ["M9", 102.216, 198.000],
+  ["M9", 102.216, 202.000],
+  ["M9", 102.216, 206.000],
+  ["M9", 92.216, 194.000],
+  ["M9", 92.216, 198.000],
+  ["M9", 92.216, 202.000],
+  ["M9", 92.216, 206.000],
+  ["M9", 102.216, 244.000],
+  ["M9", 102.216, 248.000],
+  ["M9", 102.216, 252.000],
+  ["M9", 102.216, 256.000],
+  ["M9", 92.216, 244.000],
+  ["M9", 92.216, 248.000],
+  ["M9", 92.216, 252.000],
+  ["M9", 92.216, 256.000],
+  ["M9", 102.216, 294.000],
+  ["M9", 102.216, 298.000],
+  ["M9", 102.216, 302.000],
+  ["M9", 102.216, 306.000],
+  ["M9", 92.216, 294.000],
+  ["M9", 92.216, 298.000],
+  ["M9", 92.216, 302.000],
+  ["M9", 92.216, 306.000],
+  ["M9", 152.216, 44.000],
+  ["M9", 152.216, 48.000],
+  ["M9", 152.216, 52.000],
+  ["M9", 152.216, 56.000],
+  ["M9", 142.216, 44.000],
+  ["M9", 142.216, 48.000],
+  ["M9", 142.216, 52.000],
+  ["M9", 142.216, 56.000],
+  ["M9", 152.216, 94.000],
+  ["M9", 152.216, 98.000],
+  ["M9", 152.216, 102.000],
+  ["M9", 152.216, 106.000],
+  ["M9", 142.216, 94.000],
+  ["M9", 142.216, 98.000],
+  ["M9", 142.216, 102.000],
+  ["M9", 142.216, 106.000],
+  ["M9", 152.216, 144.000],
+  ["M9", 152.216, 148.000],
+  ["M9", 152.216, 152.000],
+  ["M9", 152.216, 156.000],
+  ["M9", 142.216, 144.000],
+  ["M9", 142.216, 148.000],
+  ["M9", 142.216, 152.000],
+  ["M9", 142.216, 156.000],
+  ["M9", 152.216, 194.000],
+  ["M9", 152.216, 198.000],
+  ["M9", 152.216, 202.000],
+  ["M9", 152.216, 206.000],
+  ["M9", 142.216, 194.000],
+  ["M9", 142.216, 198.000],
+  ["M9", 142.216, 202.000],
+  ["M9", 142.216, 206.000],
+  ["M9", 152.216, 244.000],
+  ["M9", 152.216, 248.000],
+  ["M9", 152.216, 252.000],
+  ["M9", 152.216, 256.000],
+  ["M9", 142.216, 244.000],
+  ["M9", 142.216, 248.000],
+  ["M9", 142.216, 252.000],
+  ["M9", 142.216, 256.000],
+  ["M9", 152.216, 294.000],
+  ["M9", 152.216, 298.000],
+  ["M9", 152.216, 302.000],
+  ["M9", 152.216, 306.000],
+  ["M9", 142.216, 294.000],
+  ["M9", 142.216, 298.000],
+  ["M9", 142.216, 302.000],
+  ["M9", 142.216, 306.000],
+  ["M9", 202.216, 44.000],
+  ["M9", 202.216, 48.000],
+  ["M9", 202.216, 52.000],
+  ["M9", 202.216, 56.000],
+  ["M9", 192.216, 44.000],
+  ["M9", 192.216, 48.000],
+  ["M9", 192.216, 52.000],
+  ["M9", 192.216, 56.000],
+  ["M9", 202.216, 94.000],
+  ["M9", 202.216, 98.000],
+  ["M9", 202.216, 102.000],
+  ["M9", 202.216, 106.000],
+  ["M9", 192.216, 94.000],
+  ["M9", 192.216, 98.000],
+  ["M9", 192.216, 102.000],
+  ["M9", 192.216, 106.000],
+  ["M9", 202.216, 144.000],
+  ["M9", 202.216, 148.000],
+  ["M9", 202.216, 152.000],
+  ["M9", 202.216, 156.000],
+  ["M9", 192.216, 144.000],
+  ["M9", 192.216, 148.000],
+  ["M9", 192.216, 152.000],
+  ["M9", 192.216, 156.000],
+  ["M9", 252.216, 44.000],
+  ["M9", 252.216, 48.000],
+  ["M9", 252.216, 52.000],
+  ["M9", 252.216, 56.000],
+  ["M9", 242.216, 44.000],
+  ["M9", 242.216, 48.000],
+  ["M9", 242.216, 52.000],
+  ["M9", 242.216, 56.000],
+  ["M9", 252.216, 94.000],
+  ["M9", 252.216, 98.000],
+  ["M9", 252.216, 102.000],
+  ["M9", 252.216, 106.000],
+  ["M9", 242.216, 94.000],
+  ["M9", 242.216, 98.000],
+  ["M9", 242.216, 102.000],
+  ["M9", 242.216, 106.000],
+  ["M9", 252.216, 144.000],
+  ["M9", 252.216, 148.000],
+  ["M9", 252.216, 152.000],
+  ["M9", 252.216, 156.000],
+  ["M9", 242.216, 144.000],
+  ["M9", 242.216, 148.000],
+  ["M9", 242.216, 152.000],
+  ["M9", 242.216, 156.000],
+]

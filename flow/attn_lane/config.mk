@@ -13,11 +13,12 @@ export LEVEL_SDC = $(SDC_FILE)
 # ---------------------------------------------------------------------
 # Accumulator macros
 # ---------------------------------------------------------------------
-export ADDITIONAL_LEFS      = $(KIT_DIR)/lef/fakeregfile_64x64.lef
-export ADDITIONAL_LIBS      = $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib
-export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
-export ADDITIONAL_FAST_LIBS = $(ADDITIONAL_LIBS)
-export GDS_ALLOW_EMPTY      = fake.*
+export ADDITIONAL_LEFS         = $(KIT_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS         = $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_SLOW_LIBS    = $(ADDITIONAL_LIBS)
+export ADDITIONAL_FAST_LIBS    = $(ADDITIONAL_LIBS)
+export ADDITIONAL_TYPICAL_LIBS = $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY         = fake.*
 
 # ---------------------------------------------------------------------
 # Floorplan and power
@@ -28,6 +29,11 @@ export PDN_TCL            = $(FLOW_DIR)/pdn_partition.tcl
 export MAX_ROUTING_LAYER  = M6
 export UTILIZATION_TARGET = 54
 export SCAN_CHAINS        = 2
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+export CTS_INSERTION_DELAY = $(PLAN_INSERTION_DELAY)
 
 # ---------------------------------------------------------------------
 # Placement

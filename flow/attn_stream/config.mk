@@ -13,11 +13,12 @@ export LEVEL_SDC = $(SDC_FILE)
 # ---------------------------------------------------------------------
 # Page buffer macros
 # ---------------------------------------------------------------------
-export ADDITIONAL_LEFS      = $(KIT_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS      = $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib
-export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
-export ADDITIONAL_FAST_LIBS = $(ADDITIONAL_LIBS)
-export GDS_ALLOW_EMPTY      = fake.*
+export ADDITIONAL_LEFS         = $(KIT_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS         = $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_SLOW_LIBS    = $(ADDITIONAL_LIBS)
+export ADDITIONAL_FAST_LIBS    = $(ADDITIONAL_LIBS)
+export ADDITIONAL_TYPICAL_LIBS = $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY         = fake.*
 
 # ---------------------------------------------------------------------
 # Floorplan and power
@@ -28,6 +29,11 @@ export PDN_TCL            = $(FLOW_DIR)/pdn_partition.tcl
 export MAX_ROUTING_LAYER  = M6
 export UTILIZATION_TARGET = 52
 export SCAN_CHAINS        = 2
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+export CTS_INSERTION_DELAY = $(PLAN_INSERTION_DELAY)
 
 # ---------------------------------------------------------------------
 # Placement

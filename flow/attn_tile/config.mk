@@ -13,8 +13,9 @@ export LEVEL_SDC = $(SDC_FILE)
 # ---------------------------------------------------------------------
 # Partition abstracts
 # ---------------------------------------------------------------------
+# Views of the routed partitions, written by the abstract targets
 PARTITIONS = attn_lane attn_stream
-ABSTRACT   = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/base/$(1)
+ABSTRACT   = $(PROJECT_DIR)/build/flow/views/$(1)
 
 export ADDITIONAL_LEFS      = $(foreach block,$(PARTITIONS),$(call ABSTRACT,$(block)).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach block,$(PARTITIONS),$(call ABSTRACT,$(block))_slow.lib)
