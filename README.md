@@ -10,15 +10,65 @@ ASAP7 hard macro at 1.0 GHz: a top level `attn_tile` with four hardened head
 lanes `attn_lane` (four 64x64 register-file macros each) and one hardened
 stream partition `attn_stream` (eight 256x128 SRAMs).
 
-LAYOUT_PICTURE
+![Tile placement after the clock tree: stream partition with its eight SRAMs along the north edge, four lanes with their register files, the top's cells in the top region and channels, the router's notch at the northeast](runs/tile-cts-early.png)
+
+The picture shows the tile after its clock tree in run `tile-cts-early`
+(partitions as placed blocks with their macros, top cells in green, the
+notch in grey), drawn by `scripts/plan_picture.py`.
 
 ## Targets and results
 
-TARGETS_TABLE
+The table gives each target of the specification against the latest
+measurement and the run or commit that made it. Figures from placement or
+the clock tree rest on estimated parasitics and are estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| KV throughput, sustained workload | at least 15.5 B/cycle | 15.585 | bench run `workload`, CI at `41a71b1` |
+| KV throughput, L = 64 | printed only | 14.72 | bench run `short64`, CI at `41a71b1` |
+| Key-to-value lag at a lane | at most 14 cycles | 14 exactly in an unbroken stream | stream unit bench, `f342742` |
+| Setup at SS, 1.000 ns, placed | within 50 ps of the period | lane 0, stream -2.1 ps, tile -39.4 ps | `make place`, `3252773` |
+| Setup at SS, tile after the tree | 0 | -92.3 ps (`scan_out[1]`), -69 ps, -64 ps | run `tile-cts-early` |
+| Hold at FF | 0 | met in the lane and stream after repair (estimate) | runs `lane-cts-reorder`, `stream-cts-shared-net` |
+| Port budgets (kv 400, cmd 450, req 400, res 500 ps) | as locked | constraints pass `signoff --early` at every level | CI at `41a71b1` |
+| Starting utilization | 54 % lanes, 52 % stream | lanes 51.5 % measured, 53.8 % computed for the outline resized at `6b842f3`; stream 53.3 % | `scripts/check_targets.py` at `3252773` |
+| Top channels | at most 12 um | 8.64 um | `scripts/check_targets.py` |
+| SLVT share | at most 28 % | 0 % | `scripts/check_targets.py` |
+| Cells (size limit 1.5 x locked) | 66,000 / 54,000 / 30,000 | 34,417 / 32,211 / 11,441 | run `first-synthesis` |
+| Coverage | 90 % of lines and branches | 99.6 % and 99.6 % | run `tile-mutants` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run `tile-mutants`, CI at `41a71b1` |
+| Routing layers | M6 partitions, M7 top | set in the flow; not routed yet | -- |
+| Static IR drop | 0.5 % per partition, 2.5 % top | not run | -- |
+| DRC, LVS, antennas | clean | not run | -- |
+| Flat timing across both levels | met | not run | -- |
 
 ## Status
 
-STATUS_TEXT
+The design is **not signed off**. No level has passed a whole `signoff run`.
+
+Closed: the specification, interface and review table; the bit-exact
+reference model and its cases; the full RTL of every level at `LANE_W` = 8;
+the self-checking tile testbench, which passes all twelve runs at the tile,
+lane and stream levels with coverage and mutant checks passing on the tile;
+constraints for `func` and `shift`; the flow through placement and clock
+tree of every level on the L-shaped floorplan, with scan inserted (12
+chains, flushed by `scripts/scan_flush.sh`) and `signoff --early` passing at
+every level; the four-state reset check; CI.
+
+Open:
+
+- Routing, GDS and the full sign-off of every level. The partitions were
+  being routed when these figures were taken, and the top had reached its
+  clock tree on the partitions' tree-stage views.
+- Three top paths after the tree: the lanes' `scan_out` to the tile port
+  (partition scan budgets since tightened, not yet rerun), `res_ready` into
+  the `returned` counter (-64 ps; the fix is to register the count event, as
+  was done for `req_ready` in the fetch sequencer), and `req_ready` into a
+  clock-gate enable (-69 ps against the gate's setup; the fix is to keep
+  `req_ready` off clock-gate enables).
+- Flat timing across both levels, static IR drop with the bump sources,
+  DRC and LVS: not run.
+- RTL freeze, and the sliding-window ECO in the lane: not started.
 
 ## Use
 
