@@ -79,7 +79,7 @@ Python 3 with NumPy and pytest.
 
 | Command                    | What it does                                                |
 |----------------------------|-------------------------------------------------------------|
-| `make ci`                  | the checks of every landing (the test command)              |
+| `scripts/ci.sh`            | the checks of every landing (the test command of CI)        |
 | `tests/tb/run.sh`          | the tile testbench on the RTL, all twelve runs              |
 | `make place`               | every level through global placement                        |
 | `make check-floorplan`     | holds the placed levels to the floorplan and scan targets   |
