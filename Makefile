@@ -91,6 +91,20 @@ abstract-lane abstract-stream: abstract-%: finish-%
 
 synth-tile: abstract-lane abstract-stream
 
+# Views of the partitions' floorplans, kept apart from the routed ones,
+# let the top be synthesized before the partitions are routed. CI checks
+# the top's constraints on that netlist.
+EARLY_VIEWS := $(BUILD)/flow/views_early
+early_view   = $(call orfs,$(1)) ABSTRACT_SOURCE=2_floorplan CORNERS=$(2) VIEWS_DIR=$(EARLY_VIEWS) \
+  RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=early_view_$(2) run
+
+.PHONY: early-views-lane early-views-stream synth-tile-early
+early-views-lane early-views-stream: early-views-%: floorplan-%
+	$(call early_view,$*,slow) && $(call early_view,$*,fast) && $(call early_view,$*,typical)
+
+synth-tile-early: early-views-lane early-views-stream
+	$(call orfs,tile) TILE_VIEWS_DIR=$(EARLY_VIEWS) synth
+
 # Supply feed points of the tile's bumps, from its power grid, for the
 # [power] table of the tile's sign-off configuration
 .PHONY: bumps-tile

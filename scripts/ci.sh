@@ -73,9 +73,9 @@ step early_lane   signoff_step "$OUT/early_lane.txt" signoff/attn_lane.toml \
 step synth_stream make synth-stream
 step early_stream signoff_step "$OUT/early_stream.txt" signoff/attn_stream.toml \
   --early build/flow/attn_stream/results/asap7/attn_stream/base/1_2_yosys.v --out "$OUT/early/stream"
-step synth_tile   make synth-tile
+step synth_tile   make synth-tile-early
 step early_tile   signoff_step "$OUT/early_tile.txt" signoff/attn_tile.toml \
-  --early build/flow/attn_tile/results/asap7/attn_tile/base/1_2_yosys.v --out "$OUT/early/tile"
+  --early build/flow/attn_tile/results/asap7/attn_tile/base/1_2_yosys.v -D views=build/flow/views_early --out "$OUT/early/tile"
 }
 
 function_group &

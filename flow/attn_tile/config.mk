@@ -13,9 +13,11 @@ export LEVEL_SDC = $(SDC_FILE)
 # ---------------------------------------------------------------------
 # Partition abstracts
 # ---------------------------------------------------------------------
-# Views of the routed partitions, written by the abstract targets
-PARTITIONS = attn_lane attn_stream
-ABSTRACT   = $(PROJECT_DIR)/build/flow/views/$(1)
+# Views of the routed partitions, written by the abstract targets, or
+# of their floorplans when TILE_VIEWS_DIR names the early views
+PARTITIONS      = attn_lane attn_stream
+TILE_VIEWS_DIR ?= $(PROJECT_DIR)/build/flow/views
+ABSTRACT        = $(TILE_VIEWS_DIR)/$(1)
 
 export ADDITIONAL_LEFS      = $(foreach block,$(PARTITIONS),$(call ABSTRACT,$(block)).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach block,$(PARTITIONS),$(call ABSTRACT,$(block))_slow.lib)
