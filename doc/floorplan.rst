@@ -228,9 +228,10 @@ balances against the ungated registers.
 
 Every partition is brought to one insertion delay, so that the top can clock
 all of them from one branch. The following table gives the mean register
-latency at the slow corner after the tree. The stream's tree sets the target,
-and each lane reaches it with root buffers (``BUFx4_ASAP7_75t_L``) between
-its clock pin and its tree.
+latency at the slow corner after the tree. The stream's own tree set the
+target, and each partition reaches it with root buffers
+(``BUFx4_ASAP7_75t_L``) between its clock pin and its tree, added until the
+mean lies within 5 ps of the target.
 
 .. table:: Partition insertion delay, slow corner
 
@@ -238,8 +239,8 @@ its clock pin and its tree.
    Level            Own tree    Root buffers  Mean latency
    ===============  ==========  ============  ============
    target           none        none          455 ps
-   ``attn_lane``    352 ps      6             458 ps
-   ``attn_stream``  452 ps      0             452 ps
+   ``attn_lane``    346 ps      6             454 ps
+   ``attn_stream``  438 ps      3             456 ps
    ===============  ==========  ============  ============
 
 The target is ``PLAN_INSERTION_DELAY`` in ``flow/plan.mk``. At the top the
@@ -256,9 +257,9 @@ write data come from registers with no logic in between. The SRAM clock pins
 are therefore taken off the net before the tree is built. Afterwards each
 SRAM gets a ``BUFx4_ASAP7_75t_L`` beside its clock pin, fed from the nearest
 ungated tree net that arrives 70 ps (fast corner) before the earliest
-register that drives the SRAM. The SRAM is clocked about 80 ps (slow corner)
-ahead of its registers, which also gives its read data more time. Nets behind
-a clock gate are never used, because the SRAM must see every edge.
+register that drives the SRAM. The early clock also gives the read data
+more time. Nets behind a clock gate are never used, because the SRAM must
+see every edge.
 
 7.3 Scan order
 --------------
@@ -410,39 +411,76 @@ the notch holds nothing and has a keep-out on every metal, the scan chains
 trace from input to output with every flop on one, and the routing and
 supply layers match the limits.
 
-11 Placement status
-===================
+11 Implementation status
+========================
 
-Every level has been run from its current RTL through global placement,
-buffering and legal placement, and passes the floorplan check. The top ran
-on timing views of the placed partitions (section 10), so its figures are
-estimates. The clock is ideal at this stage, and no level has a clock tree
-yet. The following table gives the setup figures at global placement at the
-slow corner, with scan flops, clock gates, derates and uncertainty in.
+11.1 Placement
+--------------
+
+Every level has been placed from its current RTL on this plan and passes
+the floorplan check. The clock is ideal at this stage. The following table
+gives the setup figures at global placement at the slow corner, with scan
+flops, clock gates, derates and uncertainty in.
 
 .. table:: Timing at global placement, slow corner
 
    ===============  ========  ==========  ========  ==================================================
    Level            WNS       TNS         Placed    Worst path
    ===============  ========  ==========  ========  ==================================================
-   ``attn_lane``    0 ps      0 ps        55.8 %    ``u_value.mantissa_1`` to ``u_value.product_2``
-   ``attn_stream``  -2.1 ps   -2.1 ps     55.8 %    ``kv_sop_q`` to ``u_ingress.fill_left_q``
-   ``attn_tile``    -39.4 ps  -1,088 ps   21.0 %    ``req_ready`` to ``u_fetch.cand_count``
+   ``attn_lane``    0 ps      0 ps        59.4 %    ``u_query.next_word_q`` to ``scan_out[0]``
+   ``attn_stream``  0 ps      0 ps        56.2 %    ``u_issue`` slice copy to ``scan_out[1]``
+   ``attn_tile``    -31.7 ps  -127 ps     20.7 %    ``res_ready`` to ``returned``
    ===============  ========  ==========  ========  ==================================================
 
-The lane's worst path is the value weight multiply, which closes with 77 ps
-to spare. The stream's is the page header check, from the registered start
-of page through the tag, page and count compare to the load of the fill
-counter, and is within reach of the sizing that follows. At the top,
-``req_ready`` decides in the same cycle which page the fetch sequencer
-offers next (``cand_count``, ``cand_page``, ``open_pages`` and the rest).
-The interface allows the ready input only to load the output register, so
-this path should be moved behind a register or reduced to a select between
-two precomputed candidates. Hold at the fast corner is within -12 ps before
-the tree.
+The top was placed on the partitions' timing views after their trees.
+``req_ready`` no longer limits the top. Its worst path now runs from the
+``res_ready`` input through ten levels of logic to the ``returned`` count,
+and a second one from ``req_ready`` to the enable of a clock gate, which
+needs 66 ps of gating setup. Both belong in the RTL.
 
-One trial of the tree step on the lane, with the SRAM clock pins handled as
-in section 7, met setup and hold at both corners after repair. The repair
-added 5,984 hold buffers (7.4 % of the cell area), most of them at the
-accumulator macros' write data pins, which is where the strips of section 5
-leave room.
+11.2 Clock tree and global route
+--------------------------------
+
+The following table gives each partition after its tree and after global
+route. Slack is the flow's own, at both corners with the 10 ps hold margin.
+
+.. table:: Partitions after the tree and global route
+
+   ===============  ==========  ===========  ============  ========  =============
+   Level            Setup CTS   Setup route  Hold buffers  Overflow  Design area
+   ===============  ==========  ===========  ============  ========  =============
+   ``attn_lane``    +7.5 ps     +0.5 ps      1,236 + 127   0         5,973 um2
+   ``attn_stream``  +1.1 ps     +2.1 ps      3,303 + 171   0         17,645 um2
+   ===============  ==========  ===========  ============  ========  =============
+
+The flow's own report at the end of the tree step (``4_cts_final.rpt``) is
+written before the hook of section 7 runs, with the SRAM clock pins still
+open, and its slack means nothing.
+
+11.3 Route and sign-off
+-----------------------
+
+Neither partition has finished its detailed route. The lane came down from
+10,198 violations in the first pass to between 7 and 13, where it stayed
+through 26 passes on stubborn tiles, and the stream was at 992 in its third
+optimization pass when both runs were stopped. There is therefore no routed
+database, GDS, final timing view or full sign-off run of any level yet, and
+the top was built on views written after the partitions' trees.
+
+The top's global route did not converge (section 11.4). An early sign-off
+run of every level after its tree (constraints, exceptions and taps) passed
+every check that it holds.
+
+11.4 Top congestion
+-------------------
+
+The top's global route kept overflowing through several rounds of extra
+iterations, dropping the double spacing of clock nets batch by batch,
+starting with the result buffer's gated banks (32 banks of 128 flops). The
+partitions' abstracts block M1 to M6 over their area, so the top's own
+logic has only the 96 x 35 um top region, the channels and M7 over the
+partitions, and the top region also takes lane 3's buses, the stream's east
+edge pins and the tile's north pins. The top region needs more room, or the
+top's trees must be built without the double-spacing rule, before the top
+can be routed.
+

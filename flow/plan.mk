@@ -28,6 +28,6 @@ export PLAN_NOTCH_HEIGHT  = 131.76
 # Clock
 # ---------------------------------------------------------------------
 # Mean register latency of every partition at the slow corner, in ps.
-# The stream's own tree sets it, and the lanes are brought up to it
+# The stream's own tree set it, and each partition is brought up to it
 # with root buffers.
 export PLAN_INSERTION_DELAY = 455

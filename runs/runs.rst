@@ -1,0 +1,54 @@
+.. =====================================================================
+.. runs.rst
+.. Physical runs that decided the implementation
+.. =====================================================================
+
+##################################
+Mtwara-ATTN physical runs
+##################################
+
+1 Runs
+======
+
+Each run below changed the flow or the plan, and each has a record of its
+own in this folder. Slack is the flow's own at the stage reached, at both
+corners, with the 10 ps hold margin in hold repair (0 ps means met, because
+repair stops at the margin). Design area counts cells and macros, and at the
+tile the partitions too. The following table gives the runs in order.
+
+.. table:: Decisive runs
+
+   ========================  ===========  ==============  =========  ==========  ===========  =========  ==========  ===========
+   Run                       Level        Stage reached   WNS        TNS         Worst hold   Overflow   DRC         Design area
+   ========================  ===========  ==============  =========  ==========  ===========  =========  ==========  ===========
+   lane-cts-trial            lane         tree            met        0           met          none       none        6,316 um2
+   lane-cts-sram             lane         tree            met        0           met          none       none        not kept
+   stream-cts-shared-net     stream       tree            met        0           -298.6 ps    none       none        not kept
+   lane-cts-reorder          lane         tree            met        0           met          none       none        5,959 um2
+   tile-cts-early            tile         tree            -92.3 ps   -100.8 ps   met          none       none        72,379 um2
+   lane-cts-scan             lane         tree            -33.2 ps   -33.2 ps    -24.0 ps     none       none        not kept
+   lane-route                lane         detailed route  +0.5 ps    0           met          0          7 to 13     5,973 um2
+   stream-route              stream       detailed route  +2.1 ps    0           met          0          992         17,645 um2
+   tile-grt-congestion       tile         tree            -14.4 ps   -39.0 ps    met          not clear  none        72,105 um2
+   ========================  ===========  ==============  =========  ==========  ===========  =========  ==========  ===========
+
+The slack of ``lane-route`` and ``stream-route`` is that of their global
+route, and their DRC count is the detailed router's own count at its last
+pass, since neither finished (section 2). The first four runs and
+``tile-cts-early`` were built on the earlier constraints and are kept only
+as records. ``lane-cts-trial`` ran on the first lane outline (164.16 um
+high).
+
+2 State
+=======
+
+No level has a routed database or GDS yet, so there are no final timing
+views and no full sign-off run. An early sign-off run after the tree
+(constraints, exceptions and taps) passed for both partitions. The
+partitions' views in ``build/flow/views`` were written from their databases
+after the tree, with placement parasitics, and carry their clock insertion
+delay.
+
+Each record gives the command lines that matter. A layout picture of a
+database is made with ``flow/picture.py``, from a DEF of the database (cells
+by outline, without the supply grid) or from a GDS.
