@@ -19,7 +19,8 @@ notch in grey), drawn by `scripts/plan_picture.py`.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement and the run or commit that made it. Figures from placement or
+measurement and the run or commit that made it (figures as of commit
+`423dea3` and the run records in `runs/`). Figures from placement or
 the clock tree rest on estimated parasitics and are estimates.
 
 | Target | Limit | Measured | Source |
@@ -28,8 +29,9 @@ the clock tree rest on estimated parasitics and are estimates.
 | KV throughput, L = 64 | printed only | 14.72 | bench run `short64`, CI at `41a71b1` |
 | Key-to-value lag at a lane | at most 14 cycles | 14 exactly in an unbroken stream | stream unit bench, `f342742` |
 | Setup at SS, 1.000 ns, placed | within 50 ps of the period | lane 0, stream -2.1 ps, tile -39.4 ps | `make place`, `3252773` |
-| Setup at SS, tile after the tree | 0 | -92.3 ps (`scan_out[1]`), -69 ps, -64 ps | run `tile-cts-early` |
-| Hold at FF | 0 | met in the lane and stream after repair (estimate) | runs `lane-cts-reorder`, `stream-cts-shared-net` |
+| Setup at SS, partitions at global route | 0 | lane +0.5 ps, stream +2.1 ps | runs `lane-route`, `stream-route` |
+| Setup at SS, tile after the tree | 0 | -14.4 ps, TNS -39.0 ps (`res_ready` into `returned`) | run `tile-grt-congestion` |
+| Hold at FF | 0 | met at every level after repair (estimate); hold buffers: lane 1,363, stream 3,474, top 2,478 | runs `lane-route`, `stream-route`, `tile-grt-congestion` |
 | Port budgets (kv 400, cmd 450, req 400, res 500 ps) | as locked | constraints pass `signoff --early` at every level | CI at `41a71b1` |
 | Starting utilization | 54 % lanes, 52 % stream | lanes 51.5 % measured, 53.8 % computed for the outline resized at `6b842f3`; stream 53.3 % | `scripts/check_targets.py` at `3252773` |
 | Top channels | at most 12 um | 8.64 um | `scripts/check_targets.py` |
@@ -37,7 +39,8 @@ the clock tree rest on estimated parasitics and are estimates.
 | Cells (size limit 1.5 x locked) | 66,000 / 54,000 / 30,000 | 34,417 / 32,211 / 11,441 | run `first-synthesis` |
 | Coverage | 90 % of lines and branches | 99.6 % and 99.6 % | run `tile-mutants` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run `tile-mutants`, CI at `41a71b1` |
-| Routing layers | M6 partitions, M7 top | set in the flow; not routed yet | -- |
+| Routing layers, overflow | M6 partitions, M7 top | partitions 0 overflow at global route; top not converged | runs `lane-route`, `stream-route`, `tile-grt-congestion` |
+| DRC at detailed route | 0 | lane 7 to 13, stream 992 when stopped | runs `lane-route`, `stream-route` |
 | Static IR drop | 0.5 % per partition, 2.5 % top | not run | -- |
 | DRC, LVS, antennas | clean | not run | -- |
 | Flat timing across both levels | met | not run | -- |
@@ -57,15 +60,17 @@ every level; the four-state reset check; CI.
 
 Open:
 
-- Routing, GDS and the full sign-off of every level. The partitions were
-  being routed when these figures were taken, and the top had reached its
-  clock tree on the partitions' tree-stage views.
-- Three top paths after the tree: the lanes' `scan_out` to the tile port
-  (partition scan budgets since tightened, not yet rerun), `res_ready` into
-  the `returned` counter (-64 ps; the fix is to register the count event, as
-  was done for `req_ready` in the fetch sequencer), and `req_ready` into a
-  clock-gate enable (-69 ps against the gate's setup; the fix is to keep
-  `req_ready` off clock-gate enables).
+- Routing, GDS and the full sign-off of every level. Both partitions
+  reached detailed routing with no overflow and were stopped before it
+  finished; the top reached its clock tree, and its global route did not
+  converge around the result buffer's 32 gated banks in the small top
+  region (runs `lane-route`, `stream-route`, `tile-grt-congestion`).
+- Two top paths after the tree: `res_ready` into the `returned` counter
+  (-14 to -32 ps; the fix is to register the count event, as was done for
+  `req_ready` in the fetch sequencer) and `req_ready` into a clock-gate
+  enable (against the gate's 66 ps setup; the fix is to keep `req_ready` off
+  clock-gate enables). The lanes' `scan_out` path was closed by a 700 ps
+  partition scan budget (run `lane-cts-scan`).
 - Flat timing across both levels, static IR drop with the bump sources,
   DRC and LVS: not run.
 - RTL freeze, and the sliding-window ECO in the lane: not started.
