@@ -2,18 +2,18 @@ name,figure,value
 attn_lane,bench_cycles,30559
 attn_lane,bench_kv_bytes_per_cycle,15.585
 attn_lane,bench_kv_bytes_per_cycle_l64,14.721
-attn_lane,cell_area_um2,5032.94
+attn_lane,cell_area_um2,5026.82
 attn_lane,core_area_um2,9507.09
 attn_lane,die_area_um2,9607.4
 attn_lane,excepted_endpoints,0
 attn_lane,exceptions,2
-attn_lane,hold_slack_ns,0.004999
+attn_lane,hold_slack_ns,0.004798
 attn_lane,period_ns,1
-attn_lane,power_mw,49.2812
-attn_lane,setup_slack_ns,0.015488
+attn_lane,power_mw,49.3361
+attn_lane,setup_slack_ns,0.00947
 attn_lane,synth_cells,30658
 attn_lane,timed_endpoints,24202
-attn_lane,wire_length_um,218104
+attn_lane,wire_length_um,219916
 attn_stream,bench_cycles,30559
 attn_stream,bench_kv_bytes_per_cycle,15.585
 attn_stream,bench_kv_bytes_per_cycle_l64,14.721
