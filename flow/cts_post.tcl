@@ -286,5 +286,16 @@ for {set round 0} {$round < 4} {incr round} {
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 repair_timing_helper
+
+# At the tile, the first repair stopped with 683 hold endpoints left
+# (RSZ-0064, worst -59 ps at the kv input registers, which the tree
+# clocks 56 ps after the register at mean arrival that the port budgets
+# refer to); a second hold repair on the same database met them all with
+# 856 buffers. Global route's repair, which reroutes after every buffer,
+# had added 14 buffers in 23 minutes at that point. A level that sets
+# CTS_HOLD_SECOND_PASS repairs hold once more here.
+if {[env_var_equals CTS_HOLD_SECOND_PASS 1]} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60 -verbose
+}
 detailed_placement
 check_placement -verbose

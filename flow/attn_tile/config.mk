@@ -80,6 +80,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
                   -buf_list "$(CTS_BUF_LIST)"
 
+# The tree's hold repair runs twice: one call left the kv input
+# registers' hold open (record fourth-pass).
+export CTS_HOLD_SECOND_PASS = 1
+
 # Routing cost 26 ps of setup on the res_ready fan-out and pushed 22 long
 # nets 12 % over the slew limit, so repair works to margins.
 export SETUP_SLACK_MARGIN = 20
