@@ -38,8 +38,11 @@ tile the partitions too. The following table gives the runs in order.
    lane-closure              lane         sign-off        +33.9 ps   0           +5.0 ps      0          0           6,003 um2
    stream-closure            stream       sign-off        +17.3 ps   0           -2.1 ps      0          0           17,832 um2
    tile-closure              tile         sign-off        +10.3 ps   0           +2.4 ps      0          3,553       72,578 um2
-   third-pass                lane         sign-off        +15.5 ps   0           +5.0 ps      0          0           5,033 um2
-   third-pass                stream       sign-off        +20.6 ps   0           +4.8 ps      0          0           6,339 um2
+   third-pass                lane         sign-off        +15.5 ps   0           +5.0 ps      0          0           5,969 um2
+   third-pass                stream       sign-off        +20.6 ps   0           +4.8 ps      0          0           17,575 um2
+   fourth-pass               lane         sign-off        +9.5 ps    0           +4.8 ps      0          0           5,963 um2
+   fourth-pass               tile         sign-off        -2.6 ps    -5.9 ps     +4.7 ps      0          0           72,381 um2
+   fourth-pass               lane (ECO)   sign-off        -21.6 ps   -66.5 ps    +5.6 ps      0          0           6,003 um2
    ========================  ===========  ==============  =========  ==========  ===========  =========  ==========  ===========
 
 The slack of ``lane-route`` and ``stream-route`` is that of their global
@@ -61,7 +64,10 @@ stream and the tile are open on the rows of ``signoff/pending``
 (``stream-closure``, ``tile-closure``). ``insertion-delay`` records why the
 common insertion delay stays at 455 ps, and ``flat-timing`` the flat run on
 the tile's own port reference. Slack from ``lane-final`` on is sign-off's
-own, on extracted parasitics.
+own, on extracted parasitics. The third pass rebuilt every level from
+synthesis on a new machine (``third-pass``; the stream signed off), and the
+fourth rebuilt the lane with its grid and clock fixes (signed off), the tile
+on it, and the ECO'd lane (``fourth-pass``).
 
 Each record gives the command lines that matter. A layout picture of a
 database is made with ``flow/picture.py`` from the level's final database:
