@@ -247,7 +247,8 @@ after the lanes' and 55 ps after the stream's.
 ===========
 
 The ECO'd tile (``make eco-tile`` and its sign-off), ``make handoff`` for
-the stream, the tile and the ECO'd levels (the lane's hand-off was written;
+the stream and the ECO'd levels (``make handoff-attn_lane`` and
+``make handoff-attn_tile`` wrote 12 and 10 files with their manifests;
 the stream's views were made in the third pass's build folder, and the
 hand-off's own check refuses them until ``make abstract-stream`` writes them
 again here), and flat timing of the ECO'd levels were not run on this

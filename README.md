@@ -123,9 +123,9 @@ Open:
   drivers before placement and to reroute only the nets that a repair
   changes.
 - ECO'd tile: not judged on this build (`make eco-tile` and its sign-off
-  were not run); `make handoff` ran for the lane only (the stream's views
-  were written in the third pass's build folder, which the hand-off's own
-  check refuses).
+  were not run). `make handoff` ran for the lane and the tile only: the
+  stream's views were written in the third pass's build folder, which the
+  hand-off's own check refuses.
 - The stream's starting utilization (53.3 % against 52 %), which the locked
   outline fixes (`scripts/check_targets.py` fails on it).
 - No clean `make signoff` has yet run from an empty build: the stream's
