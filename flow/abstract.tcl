@@ -59,15 +59,16 @@ write_abstract_lef -bloat_occupied_layers $stem.lef
 # derates cost its worst path inside the level: the difference between
 # the input's worst slack without and with them, both from an input
 # delay of 0 at the port, so that no reference pin's latency counts.
+# An input's slack, by edge, is the worst of the paths that start there.
 proc input_slacks {inputs} {
   set slacks [dict create]
   foreach port $inputs {
     set name [get_full_name $port]
     foreach rf {rise fall} {
       foreach {check delay} {setup max hold min} {
-        set paths [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 1]
-        if {[llength $paths]} {
-          dict set slacks $name,$rf,$check [get_property [lindex $paths 0] slack]
+        set slack [get_property $port slack_${delay}_$rf]
+        if {$slack ne "INF" && abs($slack) < 1e29} {
+          dict set slacks $name,$rf,$check $slack
         }
       }
     }
