@@ -56,6 +56,11 @@ set_clock_latency -source 0 [all_clocks]
 log_cmd write_timing_model -scene $view_corner ${stem}_$view_corner.lib
 log_cmd write_abstract_lef -bloat_occupied_layers $stem.lef
 
+# The checks of the tile's inputs carry its on-chip variation, as the
+# partitions' views do.
+source $::env(FLOW_DIR)/view_checks.tcl
+derate_view_checks ${stem}_$view_corner.lib
+
 # ---------------------------------------------------------------------
 # Notch
 # ---------------------------------------------------------------------
