@@ -86,8 +86,10 @@ finish-lane finish-stream finish-tile: finish-%:
 	$(call orfs,$*) finish
 
 # Repair of each routed level on the parasitics that the sign-off command
-# extracts from it, as flow variant repair: threshold-voltage swaps only,
-# so that every cell keeps its place and every net its wires. The repaired
+# extracts from it, as flow variant repair: threshold-voltage swaps, so
+# that every cell keeps its place and every net its wires, then, where a
+# level sets PORT_BUFFER_DISTANCE, its far input buffers moved to their
+# pins with only their own nets routed again (flow/eco_ports.tcl). The repaired
 # database, its final report and its GDS are the level's final results.
 # The stage is redone when the routed database or the script changes in
 # content.
@@ -95,7 +97,7 @@ variant = $(BUILD)/flow/$(LEVEL_$(1))/results/asap7/$(LEVEL_$(1))/$(2)
 
 .PHONY: repair-lane repair-stream repair-tile
 repair-lane repair-stream repair-tile: repair-%: finish-%
-	key=$$(cat $(call variant,$*,base)/6_final.odb flow/eco.tcl flow/eco_apply.tcl | sha1sum | cut -c1-40); \
+	key=$$(cat $(call variant,$*,base)/6_final.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_ports.tcl flow/flavours.tcl | sha1sum | cut -c1-40); \
 	if [ -f $(call variant,$*,repair)/6_final.gds ] && \
 	   [ "$$(cat $(call variant,$*,repair)/source.sha1 2>/dev/null)" = "$$key" ]; then \
 	  echo "repair-$*: up to date"; exit 0; \
@@ -110,6 +112,8 @@ repair-lane repair-stream repair-tile: repair-%: finish-%
 	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	$(call orfs,$*) FLOW_VARIANT=repair ECO_SOURCE_VARIANT=base \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply run && \
+	$(call orfs,$*) FLOW_VARIANT=repair \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_ports.tcl RUN_LOG_NAME_STEM=5_6_eco_ports run && \
 	cp $(call variant,$*,repair)/6_1_fill.sdc $(call variant,$*,repair)/6_final.sdc && \
 	$(call orfs,$*) FLOW_VARIANT=repair do-6_report do-gds && \
 	echo $$key > $(call variant,$*,repair)/source.sha1

@@ -9,6 +9,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set source ../$::env(ECO_SOURCE_VARIANT)
 load_design $source/6_final.odb $source/6_final.sdc
+source $::env(FLOW_DIR)/flavours.tcl
+read_missing_flavours
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -103,6 +105,51 @@ proc hold_swaps {margin setup_floor} {
   return $swaps
 }
 
+proc worst_hold_through {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A level whose flow settings allow a faster flavour (the tile: SLVT)
+# takes it on the setup paths that the L cells leave short. The resizer
+# does not offer that flavour here: its cells were marked dont-use when
+# the database, which lacks them, was read (flavours.tcl). Every driver
+# of a short path is swapped where the hold paths through it keep the
+# floor; the drivers are read first, as in hold_swaps.
+proc setup_swaps {flavour margin hold_floor} {
+  set drivers {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max $margin] {
+    set cells {}
+    foreach ref [get_property $path points] {
+      set pin [get_property $ref pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      lappend cells [list [sta::sta_to_db_inst $cell] $cell]
+    }
+    lappend drivers $cells
+  }
+  set chosen [dict create]
+  foreach cells $drivers {
+    foreach pair $cells {
+      lassign $pair inst cell
+      if {$inst eq "NULL" || [$inst isBlock] || [flavour $inst $flavour] eq ""} continue
+      if {[worst_hold_through $cell] < $hold_floor} continue
+      dict set chosen $inst 1
+    }
+  }
+  set swaps 0
+  foreach inst [dict keys $chosen] {
+    incr swaps [swap_flavour $inst $flavour]
+  }
+  return $swaps
+}
+
 proc slow_nets {limit} {
   set file [file join $::env(REPORTS_DIR) eco_slew.rpt]
   set_max_transition $limit [current_design]
@@ -147,6 +194,16 @@ set slew_limit [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_buffering -skip_size_down
 puts "eco: [slew_swaps $slew_limit] drivers of slow nets swapped to L"
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] ne "NULL"} {
+  for {set round 0} {$round < 4} {incr round} {
+    set swaps [setup_swaps SL $::env(ECO_SETUP_MARGIN) 15]
+    puts "eco: setup round $round, $swaps drivers swapped to SL"
+    # A timing report after each round: without one the tile's final
+    # report after the hold rounds read -1401 ps, with one +4.7 ps.
+    report_worst_slack -max -digits 1
+    if {$swaps == 0} break
+  }
+}
 # Each round slows one more cell of every path still short, up to six
 # rounds: two rounds left the third-pass lane 0.2 ps short. A cell is
 # slowed only where every setup path through it keeps 20 ps, about three
@@ -155,6 +212,7 @@ puts "eco: [slew_swaps $slew_limit] drivers of slow nets swapped to L"
 for {set round 0} {$round < 6} {incr round} {
   set swaps [hold_swaps $::env(ECO_HOLD_MARGIN) 20]
   puts "eco: hold round $round, $swaps paths slowed by an R cell"
+  report_worst_slack -min -digits 1
   if {$swaps == 0} break
 }
 report_worst_slack -max -digits 1

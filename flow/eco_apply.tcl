@@ -5,6 +5,8 @@
 
 # A plain session: no timer and no router, so every net keeps its wires.
 read_db $::env(RESULTS_DIR)/../$::env(ECO_SOURCE_VARIANT)/6_final.odb
+source $::env(FLOW_DIR)/flavours.tcl
+read_missing_flavours
 set block [ord::get_db_block]
 
 set wired {}

@@ -78,7 +78,7 @@ fi
 mkdir -p "$OUT/liberty"
 libs() {
   local corner=$1 vt group list=""
-  for vt in R L; do
+  for vt in R L SL; do
     for group in AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
                  OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz; do
       list+=" $KIT/asap7sc7p5t_$group"
@@ -88,7 +88,7 @@ libs() {
   echo "$list $KIT/fakeregfile_64x64.lib $KIT/fakeram_256x128.lib"
 }
 for corner in $CORNERS; do
-  for vt in R L; do
+  for vt in R L SL; do
     name=asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
     perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$1/g' "$KIT/$name" > "$OUT/liberty/$name"
     if cmp -s "$KIT/$name" "$OUT/liberty/$name"; then

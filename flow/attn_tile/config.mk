@@ -84,6 +84,22 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 # registers' hold open (record fourth-pass).
 export CTS_HOLD_SECOND_PASS = 1
 
+# The repair stage on the routed tile, and the ECO'd tile made from its
+# results, may also take SLVT cells, whose swaps keep every footprint
+# and wire. On the fourth-pass tile the res_ready fan-out to the result
+# register, all LVT already, missed setup by 2.6 ps at sign-off; the
+# same six cells in SLVT took the worst setup slack on sign-off's
+# parasitics to +13.7 ps, on another path (run fifth-pass).
+ifneq ($(filter repair eco,$(FLOW_VARIANT)),)
+export ASAP7_USE_VT = LVT RVT SLVT
+endif
+
+# The repair stage moves each input buffer that stands more than 40 um
+# from its pin to the pin, as a BUFx6f: scan_in[2] and scan_in[3] drove
+# 139 um of wire from the port on the fourth-pass tile.
+export PORT_BUFFER_DISTANCE = 40
+export PORT_BUFFER_CELL     = BUFx6f_ASAP7_75t_L
+
 # Routing cost 26 ps of setup on the res_ready fan-out and pushed 22 long
 # nets 12 % over the slew limit, so repair works to margins.
 export SETUP_SLACK_MARGIN = 20
