@@ -103,8 +103,8 @@ proc gate {master signal args} {
 
 # New registers are plain flops, left off the scan chains, so that the
 # chains, their order by clock leaf and their hold buffers stay frozen.
-proc flop {signal clock data} {
-  set inst [new_cell DFFHQNx1_ASAP7_75t_L ${signal}_reg]
+proc flop {signal clock data {master DFFHQNx1_ASAP7_75t_L}} {
+  set inst [new_cell $master ${signal}_reg]
   [$inst findITerm CLK] connect $clock
   [$inst findITerm D] connect $data
   set net [new_net [negated $signal]]
@@ -145,11 +145,32 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-proc nearest {candidates polarity near} {
+# A net that drives an output port, or the port's buffer, is left to
+# the port: a load added there costs the port path its budget, which the
+# fourth pass saw as -0.6 ps at scan_out[1], whose last scan flop holds
+# a window bit.
+proc drives_port {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set next [[output_term $inst] getNet]
+    if {$next ne "NULL" && [llength [$next getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc nearest {candidates polarity near {ports 0}} {
   set best ""
   foreach candidate $candidates {
     lassign $candidate net sense
     if {$sense != $polarity} continue
+    if {!$ports && [drives_port $net]} continue
     set length [distance [driver_location $net] $near]
     if {$best eq "" || $length < $best_length} {
       set best $net
@@ -209,6 +230,9 @@ proc signal {names polarity near} {
     return $net
   }
   set source [nearest $found [expr {1 - $polarity}] $near]
+  if {$source eq ""} {
+    set source [nearest $found [expr {1 - $polarity}] $near 1]
+  }
   set first [lindex $names 0]
   set net [inverter [expr {$polarity ? $first : [negated $first]}] $source]
   set ::inverted($names,$polarity) $net
@@ -542,9 +566,11 @@ foreach {pin net} [list A1 $capture A2 $outside B1 $capture_n B2 $inside_n Y $ho
   [$next findITerm $pin] connect $net
 }
 
-# Handed over with the key's other fields at its last slice
+# Handed over with the key's other fields at its last slice. The flag
+# drives every masked bit: as a DFFHQNx1 with 16 loads its output slew
+# was 230 ps at the slow corner (fourth pass, -21.6 ps), hence x3.
 set inside [inverter u_scale.key_inside_0 $inside_n]
-set chain_inside_n [flop chain_inside [pin_net [find_inst chain_first_reg] CLK] $inside]
+set chain_inside_n [flop chain_inside [pin_net [find_inst chain_first_reg] CLK] $inside DFFHQNx3_ASAP7_75t_L]
 set ::anchors(chain_inside_reg) chain_first
 elapsed "position compare"
 
@@ -572,8 +598,12 @@ foreach {pin net} [list A $held B [signal rst_lane_n 1 $near] Y $started_net] {
   [$clear findITerm $pin] connect $net
 }
 
-set window_first_n [gate OAI21x1_ASAP7_75t_R u_softmax.window_first_n \
-  A1 $chain_first A2 $started_n B $chain_inside]
+# not((first or not started) and inside), formed from the flag's own
+# output so that the first-key logic of stage 12, the longest cone
+# behind the mask, starts with no inverter in front of it:
+# (not first and started) or not inside.
+set window_first_n [gate AO21x2_ASAP7_75t_L u_softmax.window_first_n \
+  A1 $chain_first_n A2 $started B $chain_inside_n]
 set window_first [inverter u_softmax.window_first $window_first_n]
 set gap_negative_n [gate OR2x2_ASAP7_75t_R u_softmax.gap_negative_n \
   A [pin_net [find_inst ${gap_register}_reg] QN] B $chain_inside_n]
