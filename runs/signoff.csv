@@ -17,18 +17,18 @@ attn_lane,wire_length_um,219916
 attn_lane_eco,bench_cycles,30559
 attn_lane_eco,bench_kv_bytes_per_cycle,15.585
 attn_lane_eco,bench_kv_bytes_per_cycle_l64,14.721
-attn_lane_eco,cell_area_um2,5066.56
+attn_lane_eco,cell_area_um2,5066.05
 attn_lane_eco,core_area_um2,9507.09
 attn_lane_eco,die_area_um2,9607.4
 attn_lane_eco,excepted_endpoints,0
 attn_lane_eco,exceptions,2
-attn_lane_eco,hold_slack_ns,0.005598
+attn_lane_eco,hold_slack_ns,0.004297
 attn_lane_eco,period_ns,1
-attn_lane_eco,power_mw,49.3598
-attn_lane_eco,setup_slack_ns,-0.02155
+attn_lane_eco,power_mw,49.3592
+attn_lane_eco,setup_slack_ns,0.012
 attn_lane_eco,synth_cells,30729
 attn_lane_eco,timed_endpoints,24276
-attn_lane_eco,wire_length_um,224345
+attn_lane_eco,wire_length_um,224304
 attn_stream,bench_cycles,30559
 attn_stream,bench_kv_bytes_per_cycle,15.585
 attn_stream,bench_kv_bytes_per_cycle_l64,14.721
@@ -47,15 +47,15 @@ attn_stream,wire_length_um,427185
 attn_tile,bench_cycles,30559
 attn_tile,bench_kv_bytes_per_cycle,15.585
 attn_tile,bench_kv_bytes_per_cycle_l64,14.721
-attn_tile,cell_area_um2,3415.31
+attn_tile,cell_area_um2,3415.6
 attn_tile,core_area_um2,95070.2
 attn_tile,die_area_um2,95368.6
 attn_tile,excepted_endpoints,0
 attn_tile,exceptions,2
-attn_tile,hold_slack_ns,0.004714
+attn_tile,hold_slack_ns,0.004709
 attn_tile,period_ns,1
 attn_tile,power_mw,276.527
-attn_tile,setup_slack_ns,-0.002552
+attn_tile,setup_slack_ns,0.02105
 attn_tile,synth_cells,12951
 attn_tile,timed_endpoints,26716
-attn_tile,wire_length_um,240113
+attn_tile,wire_length_um,240124
