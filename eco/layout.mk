@@ -101,5 +101,5 @@ eco-tile:
 	cp $(firstword $(wildcard $(ECO_LAYOUT_TILE)/6_final.sdc $(ECO_LAYOUT_TILE)/6_1_fill.sdc)) \
 	  $(ECO_LAYOUT_TILE_ECO)/6_final.sdc
 	$(call orfs,tile) FLOW_VARIANT=eco NUM_CORES=$(ECO_LAYOUT_CORES) \
-	  ADDITIONAL_LEFS='$(ECO_LAYOUT_VIEWS)/attn_lane.lef $(BUILD)/flow/views/attn_stream.lef' \
+	  TILE_VIEWS_DIR=$(BUILD)/flow/views TILE_LANE_VIEWS_DIR=$(ECO_LAYOUT_VIEWS) \
 	  ADDITIONAL_GDS='$(ECO_LAYOUT_RESULTS)/6_final.gds $(ECO_LAYOUT_STREAM)/6_final.gds' do-gds

@@ -116,7 +116,7 @@ HANDOFF_ECO_TILE_GDS  = $(HANDOFF_WORK)/attn_tile_eco/attn_tile.gds
 HANDOFF_ECO_TILE_LEFS = $(HANDOFF_VIEWS_ECO)/attn_lane.lef $(HANDOFF_VIEWS)/attn_stream.lef
 
 handoff_merge = $(call orfs,tile) FLOW_VARIANT=$(call handoff_variant,attn_tile_eco) \
-  ADDITIONAL_LEFS='$(HANDOFF_ECO_TILE_LEFS)' ADDITIONAL_GDS='$(HANDOFF_ECO_LANE_GDS) $(HANDOFF_STREAM_GDS)' \
+  TILE_VIEWS_DIR=$(HANDOFF_VIEWS) TILE_LANE_VIEWS_DIR=$(HANDOFF_VIEWS_ECO) ADDITIONAL_GDS='$(HANDOFF_ECO_LANE_GDS) $(HANDOFF_STREAM_GDS)' \
   GDS_MERGED_FILE=$(HANDOFF_ECO_TILE_GDS) LOG_DIR=$(HANDOFF_WORK)/attn_tile_eco/logs \
   OBJECTS_DIR=$(HANDOFF_WORK)/attn_tile_eco/objects do-klayout_tech do-klayout do-gds-merged > /dev/null
 

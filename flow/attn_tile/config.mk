@@ -14,10 +14,15 @@ export LEVEL_SDC = $(SDC_FILE)
 # Partition abstracts
 # ---------------------------------------------------------------------
 # Views of the routed partitions, written by the abstract targets, or
-# of their floorplans when TILE_VIEWS_DIR names the early views
+# of their floorplans when TILE_VIEWS_DIR names the early views.
+# TILE_LANE_VIEWS_DIR moves the lane's views alone: the ECO'd tile takes
+# the ECO'd lane's. Overriding ADDITIONAL_LEFS on the command line instead
+# dropped the RVT and SLVT cell LEFs that the platform appends to it, and
+# the GDS merge then drew 23,832 of those cells away from their places.
 PARTITIONS      = attn_lane attn_stream
 TILE_VIEWS_DIR ?= $(PROJECT_DIR)/build/flow/views
-ABSTRACT        = $(TILE_VIEWS_DIR)/$(1)
+TILE_LANE_VIEWS_DIR ?= $(TILE_VIEWS_DIR)
+ABSTRACT        = $(if $(filter attn_lane,$(1)),$(TILE_LANE_VIEWS_DIR),$(TILE_VIEWS_DIR))/$(1)
 
 export ADDITIONAL_LEFS      = $(foreach block,$(PARTITIONS),$(call ABSTRACT,$(block)).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach block,$(PARTITIONS),$(call ABSTRACT,$(block))_slow.lib)
