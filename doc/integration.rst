@@ -12,15 +12,17 @@ Mtwara-ATTN integration notes
 
 The tile is delivered as one hard macro with two kinds of hardened partition
 inside. Each level is built from this repository by ``make`` and has the
-following views under ``build/`` once its flow has run to the end.
+following views under ``build/`` once its flow has run to the end;
+``make handoff`` collects them, frozen and ECO'd, under ``build/handoff``
+with a manifest of each file's run.
 
 .. table:: Views of each level
 
    ==========  =====================================================  ======================
    View        File                                                   Levels
    ==========  =====================================================  ======================
-   GDS         ``flow/LEVEL/results/asap7/LEVEL/base/6_final.gds``    every level
-   netlist     ``flow/LEVEL/results/asap7/LEVEL/base/6_final.v``      every level
+   GDS         ``flow/LEVEL/results/asap7/LEVEL/repair/6_final.gds``  every level
+   netlist     ``flow/LEVEL/results/asap7/LEVEL/repair/6_final.v``    every level
    LEF         abstract of the routed block                           ``attn_lane``, ``attn_stream``, ``attn_tile``
    Liberty     one file a corner (slow, fast, typical)                ``attn_lane``, ``attn_stream``, ``attn_tile``
    SPEF        extracted by sign-off, one file a corner               every level
@@ -29,6 +31,17 @@ following views under ``build/`` once its flow has run to the end.
 
 No view is committed. The README says which of them the current state of the
 flow produces.
+
+The Liberty views are timing models written one corner a session. Their
+delay arcs are nominal, and the chip's own derates apply to them as to any
+cell. Their input setup and hold checks already carry the level's on-chip
+variation (0.95 early, 1.05 late in its constraints): each check is raised
+by what the derates cost the input's worst path inside the level, up to
+80.6 ps of setup on the stream's slow view (run ``fifth-pass``). A check
+is a single figure, written for an ideal edge at the pin, so an input that
+the chip drives with a slow transition reads better in the view than
+flat timing finds it: the tile's sign-off read one lane input 20 ps better
+than flat timing, which reaches that pin with a 144 ps slew.
 
 2 Placement in the chip
 =======================
