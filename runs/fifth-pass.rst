@@ -218,9 +218,9 @@ without their outlines. The fourth pass's ECO'd tile had the same fault
 and was never judged. The tile's settings now take the lane's views from
 ``TILE_LANE_VIEWS_DIR`` (``bfbc697``), the merge's map lists the L, R and
 SL LEFs and the ECO'd lane's, and the run was stopped and started again
-at 12 jobs. When this record was committed that run had passed 26 checks
-(slack, frozen, equivalence, bench, IR and mutants among them) and was
-still in LVS and DRC; its verdict is not part of this record.
+at 12 jobs. When this record was committed that run had passed 27 checks
+(slack, frozen, equivalence, bench, IR, mutants and LVS, 7 of 7 items,
+among them) and was still in DRC; its verdict is not part of this record.
 
 6 Flat timing
 =============

@@ -63,7 +63,7 @@ Sign-off verdicts of this build:
 | `attn_stream` | **SIGNOFF PASS**, 27 checks | +20.6 / +4.8 ps | `third-pass` |
 | `attn_tile` | **SIGNOFF PASS**, 29 checks | +21.1 / +4.7 ps | `fifth-pass` |
 | `attn_lane_eco` | **SIGNOFF PASS**, 29 checks (frozen, equivalence, bench among them) | +12.0 / +4.3 ps | `fifth-pass` |
-| `attn_tile_eco` | not signed off: the first run failed LVS on a GDS merge fault (fixed in `bfbc697`); the second run had passed 26 checks, slack, frozen, equivalence, bench, IR and mutants among them, with LVS and DRC still running when this was committed | +21.1 / +4.7 ps | `fifth-pass` |
+| `attn_tile_eco` | not signed off: the first run failed LVS on a GDS merge fault (fixed in `bfbc697`); the second run had passed 27 checks, slack, frozen, equivalence, bench, IR, mutants and LVS among them, with DRC still running when this was committed | +21.1 / +4.7 ps | `fifth-pass` |
 
 Cells as placed, standard cells only: 33,958 in a lane and 42,188 in the
 stream (sign-off's `placed_cells`), 18,711 in the top, 196,731 in the
@@ -82,8 +82,8 @@ The lane (fourth pass), the stream (third pass), the tile and the ECO'd
 lane (fifth pass) are **signed off** (SIGNOFF PASS, recorded in
 `runs/signoff.csv`). The ECO'd tile is **not signed off**: its first
 sign-off run failed LVS because its GDS merge left out the RVT and SLVT
-cell LEFs (fixed in `bfbc697`), and its second run was still in LVS and DRC
-when this was committed. Flat timing passes across the frozen tile and its
+cell LEFs (fixed in `bfbc697`), and its second run, which had passed LVS and
+26 other checks, was still in DRC when this was committed. Flat timing passes across the frozen tile and its
 partitions (setup +0.5 ps, hold +4.7 ps) and across the ECO'd tile (+5.0,
 +4.7 ps), as do the scan
 flush, the four-state reset check and the lane's and tile's targets.
