@@ -101,8 +101,8 @@ log on the fourth pass's routed tile:
 
 The resizer would not offer SLVT cells: the tile's database was built with
 LVT and RVT only, and reading it marked the SLVT Liberty cells dont-use
-(ORD-2056), which reading their LEF afterwards does not undo for the
-resizer. ``eco.tcl`` therefore swaps, round by round, every driver of a
+(ORD-2056), which neither reading their LEF afterwards nor
+``unset_dont_use`` undid for the resizer. ``eco.tcl`` therefore swaps, round by round, every driver of a
 path short of the stage's 15 ps margin to its SLVT twin where the hold
 paths through it keep 15 ps. Without a timing report between its rounds
 the stage's final report read -1,401 ps on the same swaps, and +4.7 ps
@@ -241,8 +241,9 @@ the third-pass stream, with extracted parasitics of each:
 The worst path is now ``scan_in[1]`` into lane 0's first scan flop: its
 input buffer (``input217``, a BUFx3 at the pin, 3.5 ps from it) drives
 32 fF of wire to the lane's pin, which it reaches with a 144 ps slew, and
-the lane's first hold buffer then takes 129.8 ps where the lane alone gives
-it 24 to 31 ps. The tile's sign-off reads that input 20 ps better than
+the output of the lane's first hold buffer comes 129.8 ps after the top's
+buffer, the wire included, where the lane alone gives that buffer 24 to
+31 ps. The tile's sign-off reads that input 20 ps better than
 flat timing because the view's check is written for an ideal edge at the
 pin (section 2). That input has 0.5 ps; the tile's repair stage sized and
 moved only the buffers more than 40 um from their pins.
