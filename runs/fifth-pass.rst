@@ -218,9 +218,19 @@ without their outlines. The fourth pass's ECO'd tile had the same fault
 and was never judged. The tile's settings now take the lane's views from
 ``TILE_LANE_VIEWS_DIR`` (``bfbc697``), the merge's map lists the L, R and
 SL LEFs and the ECO'd lane's, and the run was stopped and started again
-at 12 jobs. When this record was committed that run had passed 27 checks
-(slack, frozen, equivalence, bench, IR, mutants and LVS, 7 of 7 items,
-among them) and was still in DRC; its verdict is not part of this record.
+at 12 jobs (65 min of it in the deck), recorded in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack    30 of 30 items: setup +21.1 ps (func, SS), hold +4.7 ps (func, FF)
+   PASS  frozen   25 of 25 items (the top untouched)
+   PASS  lvs      7 of 7 items
+   PASS  drc      3 of 3 items (the deck ran on 198 of the die's 986 windows), 3,887 s
+   PASS  levels   2 of 2 items, on the ECO'd lane's and the stream's verdicts
+   SIGNOFF PASS attn_tile_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The hand-off's ECO'd tile GDS was merged again after the fix
+(``make handoff-attn_tile_eco``).
 
 6 Flat timing
 =============

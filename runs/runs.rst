@@ -45,6 +45,7 @@ tile the partitions too. The following table gives the runs in order.
    fourth-pass               lane (ECO)   sign-off        -21.6 ps   -66.5 ps    +5.6 ps      0          0           6,003 um2
    fifth-pass                tile         sign-off        +21.1 ps   0           +4.7 ps      0          0           72,382 um2
    fifth-pass                lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,002 um2
+   fifth-pass                tile (ECO)   sign-off        +21.1 ps   0           +4.7 ps      0          0           72,382 um2
    ========================  ===========  ==============  =========  ==========  ===========  =========  ==========  ===========
 
 The slack of ``lane-route`` and ``stream-route`` is that of their global
@@ -72,7 +73,8 @@ fourth rebuilt the lane with its grid and clock fixes (signed off), the tile
 on it, and the ECO'd lane (``fourth-pass``). The fifth wrote the partitions'
 views again with derated input checks, took the fourth pass's routed tile
 through the repair stage with SLVT swaps and moved input buffers, and made
-the ECO'd lane again (``fifth-pass``; tile and ECO'd lane signed off).
+the ECO'd lane again (``fifth-pass``; tile, ECO'd lane and ECO'd tile
+signed off).
 
 Each record gives the command lines that matter. A layout picture of a
 database is made with ``flow/picture.py`` from the level's final database:

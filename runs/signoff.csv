@@ -59,3 +59,17 @@ attn_tile,setup_slack_ns,0.02105
 attn_tile,synth_cells,12951
 attn_tile,timed_endpoints,26716
 attn_tile,wire_length_um,240124
+attn_tile_eco,bench_cycles,30559
+attn_tile_eco,bench_kv_bytes_per_cycle,15.585
+attn_tile_eco,cell_area_um2,3415.6
+attn_tile_eco,core_area_um2,95070.2
+attn_tile_eco,die_area_um2,95368.6
+attn_tile_eco,excepted_endpoints,0
+attn_tile_eco,exceptions,2
+attn_tile_eco,hold_slack_ns,0.004709
+attn_tile_eco,period_ns,1
+attn_tile_eco,power_mw,276.62
+attn_tile_eco,setup_slack_ns,0.02105
+attn_tile_eco,synth_cells,12951
+attn_tile_eco,timed_endpoints,26716
+attn_tile_eco,wire_length_um,240124

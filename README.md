@@ -63,7 +63,7 @@ Sign-off verdicts of this build:
 | `attn_stream` | **SIGNOFF PASS**, 27 checks | +20.6 / +4.8 ps | `third-pass` |
 | `attn_tile` | **SIGNOFF PASS**, 29 checks | +21.1 / +4.7 ps | `fifth-pass` |
 | `attn_lane_eco` | **SIGNOFF PASS**, 29 checks (frozen, equivalence, bench among them) | +12.0 / +4.3 ps | `fifth-pass` |
-| `attn_tile_eco` | not signed off: the first run failed LVS on a GDS merge fault (fixed in `bfbc697`); the second run had passed 27 checks, slack, frozen, equivalence, bench, IR, mutants and LVS among them, with DRC still running when this was committed | +21.1 / +4.7 ps | `fifth-pass` |
+| `attn_tile_eco` | **SIGNOFF PASS**, 30 checks (frozen top, levels, LVS, DRC among them) | +21.1 / +4.7 ps | `fifth-pass` |
 
 Cells as placed, standard cells only: 33,958 in a lane and 42,188 in the
 stream (sign-off's `placed_cells`), 18,711 in the top, 196,731 in the
@@ -78,12 +78,10 @@ runs in `build/signoff`) gives each level's verdict and the own checks.
 
 ## Status
 
-The lane (fourth pass), the stream (third pass), the tile and the ECO'd
-lane (fifth pass) are **signed off** (SIGNOFF PASS, recorded in
-`runs/signoff.csv`). The ECO'd tile is **not signed off**: its first
-sign-off run failed LVS because its GDS merge left out the RVT and SLVT
-cell LEFs (fixed in `bfbc697`), and its second run, which had passed LVS and
-26 other checks, was still in DRC when this was committed. Flat timing passes across the frozen tile and its
+The lane (fourth pass), the stream (third pass), the tile, the ECO'd lane
+and the ECO'd tile (fifth pass) are **signed off** (SIGNOFF PASS at all
+five configurations, recorded in `runs/signoff.csv`); `signoff/pending` is
+empty. Flat timing passes across the frozen tile and its
 partitions (setup +0.5 ps, hold +4.7 ps) and across the ECO'd tile (+5.0,
 +4.7 ps), as do the scan
 flush, the four-state reset check and the lane's and tile's targets.
@@ -103,7 +101,9 @@ clock trees on one insertion delay; the repair stage on the routed database
 (`make repair-LEVEL`: threshold-voltage swaps, SLVT at the tile, and far
 input buffers moved to their pins); partition timing views whose input
 checks carry the constraints' on-chip variation; the sign-off of the lane,
-the stream, the tile and the ECO'd lane; the sliding-window change as an
+the stream, the tile, the ECO'd lane and the ECO'd tile; flat timing of
+both tiles; the hand-off views of every level, frozen and ECO'd (`make
+handoff`); the sliding-window change as an
 RTL patch with its model, cases, bench runs and design review (`eco/`,
 specification section 8) and as a layout ECO that touches 318 of the
 lane's 33,962 instances (limit 1,018.9) with pins, pin order, outline and
@@ -111,8 +111,6 @@ SDC unchanged.
 
 Open:
 
-- ECO'd tile: its sign-off run on the fixed GDS merge had not ended when
-  this was committed (record `fifth-pass`, section 5).
 - Flat timing leaves 0.5 ps on `scan_in[1]` into lane 0: the tile's
   sign-off reads that input 20 ps better, since a partition view's check is
   written for an ideal edge at its pin, while the top's buffer reaches the
