@@ -11,10 +11,13 @@ NUM_CORES ?= 6
 
 # Threads of each level's runs. The partitions are built side by side
 # on the machine's 15 cores, the stream, whose detailed route is the
-# longest, with the most; the tile is built alone. A run repeats exactly
-# only at the same thread count, so the counts are fixed here.
-NUM_CORES_lane   ?= 5
-NUM_CORES_stream ?= 10
+# longest, with the most; the tile is built alone. The split follows the
+# detailed routes' processor time in the third and fourth passes (stream
+# 97,000 s, lane 50,000 s), so that both partitions end at about the same
+# time. A run repeats exactly only at the same thread count, so the
+# counts are fixed here.
+NUM_CORES_lane   ?= 4
+NUM_CORES_stream ?= 11
 NUM_CORES_tile   ?= 8
 BUILD     := $(CURDIR)/build
 
