@@ -10,7 +10,11 @@
 ECO_LAYOUT_FROZEN  ?= $(BUILD)/flow/attn_lane/results/asap7/attn_lane/repair
 ECO_LAYOUT_WORK    ?= $(BUILD)/flow/attn_lane
 ECO_LAYOUT_VIEWS   ?= $(BUILD)/flow/views_eco
-ECO_LAYOUT_CORES   ?= 3
+# The stage's detailed route starts every signal net again along its
+# guides and takes about as much processor time as the lane's own (48,700
+# s in the fifth pass). In make signoff it runs beside the tile's build
+# at NUM_CORES_tile threads, and the two take the machine's 15 cores.
+ECO_LAYOUT_CORES   ?= 7
 ECO_LAYOUT_RESULTS  = $(ECO_LAYOUT_WORK)/results/asap7/attn_lane/eco
 ECO_LAYOUT_REPORTS  = $(ECO_LAYOUT_WORK)/reports/asap7/attn_lane/eco
 
