@@ -14,99 +14,11 @@
 # again. Levels that do not set PORT_BUFFER_DISTANCE (um) are left as
 # they are.
 source $::env(SCRIPTS_DIR)/load.tcl
-if {![info exists ::env(PORT_BUFFER_DISTANCE)] || $::env(PORT_BUFFER_DISTANCE) eq ""} {
-  puts "eco_ports: no PORT_BUFFER_DISTANCE, nothing to move"
-  return
-}
-load_design 6_1_fill.odb 6_1_fill.sdc
-source $::env(FLOW_DIR)/flavours.tcl
-read_missing_flavours
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set limit [expr {$::env(PORT_BUFFER_DISTANCE) * $units}]
-set master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
-if {$master eq "NULL"} {
-  error "eco_ports: no cell $::env(PORT_BUFFER_CELL)"
-}
 
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# ---------------------------------------------------------------------
-# Far input buffers
-# ---------------------------------------------------------------------
-set moves {}
-foreach port [$block getBTerms] {
-  if {[$port getIoType] ne "INPUT"} continue
-  set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set loads [$net getITerms]
-  if {[llength $loads] != 1} continue
-  set inst [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  lassign [centre [$port getBBox]] px py
-  lassign [centre [$inst getBBox]] ix iy
-  set distance [expr {abs($ix - $px) + abs($iy - $py)}]
-  if {$distance <= $limit} continue
-  lappend moves [list $port $inst $px $py $distance]
-}
-if {![llength $moves]} {
-  puts "eco_ports: no input buffer further than $::env(PORT_BUFFER_DISTANCE) um from its pin"
-  return
-}
-
-# ---------------------------------------------------------------------
-# Moves, with every other cell locked
-# ---------------------------------------------------------------------
-source $::env(FASTROUTE_TCL)
-remove_fillers
-global_route -start_incremental
-
-set core [$block getCoreArea]
-set moved {}
-set nets {}
-foreach move $moves {
-  lassign $move port inst px py distance
-  set x [expr {max([$core xMin], min($px, [$core xMax] - [$master getWidth]))}]
-  set y [expr {max([$core yMin], min($py, [$core yMax] - [$master getHeight]))}]
-  puts [format "eco_ports: %s, %s (%s) %.1f um from its pin, to (%.3f, %.3f) as %s" \
-    [$port getName] [$inst getName] [[$inst getMaster] getName] [expr {double($distance) / $units}] \
-    [expr {double($x) / $units}] [expr {double($y) / $units}] [$master getName]]
-  $inst swapMaster $master
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend moved $inst
-  foreach term [$inst getITerms] {
-    if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
-      lappend nets [$term getNet]
-    }
-  }
-}
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $moved $inst] >= 0} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach inst $moved {
-  lassign [centre [$inst getBBox]] x y
-  puts [format "eco_ports: %s placed at (%.3f, %.3f)" [$inst getName] \
-    [expr {double($x) / $units}] [expr {double($y) / $units}]]
-}
-global_route -end_incremental
-
-# ---------------------------------------------------------------------
-# Routing of the moved buffers' nets
-# ---------------------------------------------------------------------
 proc clear_wires {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -115,7 +27,6 @@ proc clear_wires {nets} {
     }
   }
 }
-clear_wires $nets
 
 # The router can stop on a pin that it finds no access to, on a net
 # that was not touched. That net then loses its wires too and the route
@@ -151,12 +62,110 @@ proc route {} {
   }
   error "eco_ports: detailed route failed four times"
 }
-route
 
-# Fill of every flavour that the level's repair may use: the detailed
-# placer fills a gap beside an SLVT cell with SLVT fill only (DPL-0050).
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-puts "eco_ports: [llength $moved] input buffers moved, [llength $nets] nets routed again"
+# The stage's work, in a procedure so that a level with nothing to move
+# can leave it early: openroad runs this file as a script, in which a
+# return outside a procedure is an error.
+proc move_port_buffers {} {
+  if {![info exists ::env(PORT_BUFFER_DISTANCE)] || $::env(PORT_BUFFER_DISTANCE) eq ""} {
+    puts "eco_ports: no PORT_BUFFER_DISTANCE, nothing to move"
+    return
+  }
+  load_design 6_1_fill.odb 6_1_fill.sdc
+  source $::env(FLOW_DIR)/flavours.tcl
+  read_missing_flavours
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set limit [expr {$::env(PORT_BUFFER_DISTANCE) * $units}]
+  set master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+  if {$master eq "NULL"} {
+    error "eco_ports: no cell $::env(PORT_BUFFER_CELL)"
+  }
+
+  # ---------------------------------------------------------------------
+  # Far input buffers
+  # ---------------------------------------------------------------------
+  set moves {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT"} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lassign [centre [$port getBBox]] px py
+    lassign [centre [$inst getBBox]] ix iy
+    set distance [expr {abs($ix - $px) + abs($iy - $py)}]
+    if {$distance <= $limit} continue
+    lappend moves [list $port $inst $px $py $distance]
+  }
+  if {![llength $moves]} {
+    puts "eco_ports: no input buffer further than $::env(PORT_BUFFER_DISTANCE) um from its pin"
+    return
+  }
+
+  # ---------------------------------------------------------------------
+  # Moves, with every other cell locked
+  # ---------------------------------------------------------------------
+  source $::env(FASTROUTE_TCL)
+  remove_fillers
+  global_route -start_incremental
+
+  set core [$block getCoreArea]
+  set moved {}
+  set nets {}
+  foreach move $moves {
+    lassign $move port inst px py distance
+    set x [expr {max([$core xMin], min($px, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($py, [$core yMax] - [$master getHeight]))}]
+    puts [format "eco_ports: %s, %s (%s) %.1f um from its pin, to (%.3f, %.3f) as %s" \
+      [$port getName] [$inst getName] [[$inst getMaster] getName] [expr {double($distance) / $units}] \
+      [expr {double($x) / $units}] [expr {double($y) / $units}] [$master getName]]
+    $inst swapMaster $master
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [$term getNet]
+      }
+    }
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $moved $inst] >= 0} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst $moved {
+    lassign [centre [$inst getBBox]] x y
+    puts [format "eco_ports: %s placed at (%.3f, %.3f)" [$inst getName] \
+      [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  }
+  global_route -end_incremental
+
+  # ---------------------------------------------------------------------
+  # Routing of the moved buffers' nets
+  # ---------------------------------------------------------------------
+  clear_wires $nets
+
+  route
+
+  # Fill of every flavour that the level's repair may use: the detailed
+  # placer fills a gap beside an SLVT cell with SLVT fill only (DPL-0050).
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  puts "eco_ports: [llength $moved] input buffers moved, [llength $nets] nets routed again"
+}
+move_port_buffers
