@@ -85,9 +85,10 @@ empty. Flat timing passes across the frozen tile and its
 partitions (setup +0.5 ps, hold +4.7 ps) and across the ECO'd tile (+5.0,
 +4.7 ps), as do the scan
 flush, the four-state reset check and the lane's and tile's targets.
-Release 1.0 has not been made: no clean `make signoff` has run. CI
-(`.ci/run`, 16 checks) passed at `bfbc697`, the last commit that changed
-the flow; the commits after it change records and documents only.
+Release 1.0 has not been made: no clean `make signoff` has passed. CI
+(`.ci/run`, 16 checks) passed at `27d758f` on the present machine, from a
+fresh clone with an empty home folder; the commits after it change the
+repair stage's `flow/eco_ports.tcl` (`abac5ab`), records and documents.
 
 The RTL is frozen at commit `263b195`. Later RTL changes need a reason from
 a sign-off report, a review finding or a failing test; the one since
@@ -120,16 +121,23 @@ Open:
 - The stream was signed off on the third pass with its clock slew step at
   75 ps; it was not rebuilt with the 60 ps step, and its views only were
   written again on this pass.
-- No clean `make signoff` has yet run from an empty build: the stream's
-  detailed route alone takes 3 h 15 min at 10 threads and the lane's 1 h
-  35 min at 12, so the whole run with the ECO'd levels does not fit in one
-  working session; the figures above come from levels built stage by stage
-  in `make signoff`'s order (records `third-pass`, `fourth-pass`,
-  `fifth-pass`). The tile's own layout is the fourth pass's, built on the
-  views before their checks were derated; a clean run builds it on the
-  derated views.
+- No clean `make signoff` has yet passed. The figures above come from
+  levels built stage by stage in `make signoff`'s order (records
+  `third-pass`, `fourth-pass`, `fifth-pass`); the tile's own layout there
+  is the fourth pass's, built on the views before their checks were
+  derated. The first clean run (record `sixth-pass`, commit `27d758f`,
+  resumed at `abac5ab` after a fix to the repair stage) took about four
+  hours to the tile on the present machine and gave: the lane SIGNOFF PASS
+  with the fourth pass's figures; the stream SIGNOFF FAIL on one input
+  slew, `input1187/A` 0.3208 ns against 0.32 ns, a buffer 95 um from its
+  pin `dr3_data[227]` (the stream now built with the 60 ps clock slew step);
+  the tile's repair stage stopped on one M2 spacing violation left by the
+  route of its moved scan-input buffers' nets; the ECO'd lane routed clean,
+  the ECO'd lane's and both tiles' sign-off runs and the own checks not yet
+  run on that build.
 - Release 1.0 and its tag, which need that clean run and SIGNOFF PASS at
-  every configuration; `signoff run --release` has not been run.
+  every configuration. `signoff run --release` was run at the lane only
+  (fifth pass's build: SIGNOFF PASS, 29 checks).
 
 ## Use
 
@@ -146,7 +154,7 @@ Python 3 with NumPy and pytest.
 | `make check-floorplan`     | holds the placed levels to the floorplan and scan targets   |
 | `make finish`              | every level to GDS; the tile reads the views of `make abstract-lane abstract-stream` |
 | `make repair-LEVEL`        | the repair stage on a routed level (threshold-voltage swaps on the sign-off parasitics, then far input buffers moved to their pins where the level asks for it) |
-| `make signoff`             | every level to GDS, its repair and views, the ECO'd lane and tile, `signoff run --record` on all five configurations as soon as the levels each reads are built, and the own checks, summarized in `build/signoff/summary.txt`; the partitions are built side by side at 5 (lane) and 10 (stream) threads, the tile at 8 |
+| `make signoff`             | every level to GDS, its repair and views, the ECO'd lane and tile, `signoff run --record` on all five configurations as soon as the levels each reads are built, and the own checks, summarized in `build/signoff/summary.txt`; the partitions are built side by side at 4 (lane) and 11 (stream) threads, then the tile at 8 beside the ECO'd lane at 7 |
 | `make handoff`             | GDS, LEF, Liberty, netlist, SPEF, SDC and partition budgets of every level, frozen and ECO'd, under `build/handoff` |
 | `make eco-lane eco-tile`   | the sliding-window ECO on the routed lane, and the tile with four ECO'd lanes |
 | `make eco-source eco-test-lane eco-test-tile` | the sliding-window RTL patch applied to a copy of the sources, and its bench runs |
