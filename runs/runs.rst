@@ -48,6 +48,7 @@ tile the partitions too. The following table gives the runs in order.
    fifth-pass                tile (ECO)   sign-off        +21.1 ps   0           +4.7 ps      0          0           72,382 um2
    sixth-pass                lane         sign-off        +9.5 ps    0           +4.8 ps      0          0           5,963 um2
    sixth-pass                stream       sign-off        +18.6 ps   0           +3.8 ps      0          0           17,578 um2
+   sixth-pass                lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,002 um2
    ========================  ===========  ==============  =========  ==========  ===========  =========  ==========  ===========
 
 The slack of ``lane-route`` and ``stream-route`` is that of their global
@@ -79,7 +80,8 @@ the ECO'd lane again (``fifth-pass``; tile, ECO'd lane and ECO'd tile
 signed off). The sixth ran ``make signoff`` from a clean checkout
 into an empty build folder (``sixth-pass``): the lane signed off as in the
 fourth pass, the stream failed on one input slew 0.8 ps over its limit, and
-the tile's repair stage stopped on one routing violation.
+the tile's repair stage stopped on one routing violation, and the ECO'd
+lane signed off as in the fifth pass.
 
 Each record gives the command lines that matter. A layout picture of a
 database is made with ``flow/picture.py`` from the level's final database:

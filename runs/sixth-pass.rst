@@ -107,7 +107,11 @@ clone's ``runs/signoff.csv``):
                  eco_ports: 1 routing violations left
                  (M2 metal spacing, u_lane3 and net2633 at (211.235, 148.608) um)
    attn_lane_eco not run in that start (make stops starting jobs after an error);
-                 the ECO'd lane's stage ended with 0 routing violations, 318 cells added
+                 the ECO'd lane's stage ended with 0 routing violations, 318 cells added;
+                 run afterwards by make signoff-run-attn_lane_eco in the same folder
+                 (which ran the stage again, having no content key):
+                 SIGNOFF PASS, 28 passed (lock not applicable), setup +12.0 ps,
+                 hold +4.30 ps, 5,066.1 um2 of cells: the fifth pass's figures
    attn_tile_eco not run
 
 The stream's repair log gave the same miss before sign-off (``eco: after
@@ -121,6 +125,18 @@ more than 20 um from their pins, 129 more than 40 um and 77 more than 60 um
 (query on the repaired database). The flow's stage for this case,
 ``flow/eco_ports.tcl``, is enabled at the tile only (``PORT_BUFFER_DISTANCE``
 40 um); it is not enabled at the stream in this build.
+
+A first fix was tried on the clone (not committed): the stage enabled at
+the stream with ``PORT_BUFFER_DISTANCE`` 60 um and ``BUFx6f_ASAP7_75t_L``,
+and the stage's key extended by the level's ``PORT_BUFFER`` settings. It
+moved 77 buffers, ``input1187`` among them, into a column at x = 179 to
+183 um beside the east-edge pins, and the route of their 154 nets did not
+converge: 2,596 violations after iteration 0, then 788, then about 800 in
+iterations 3 to 6 (2,886 / 839 / 795 / 795), over 80 minutes at 11
+threads beside the ECO'd lane's stage. It was stopped. The buffers packed
+at the pin edge draw the congestion; a next attempt places each moved
+buffer where its wire would reach the limit, or buffers only the nets
+whose slew is over, rather than all buffers past a distance.
 
 At the tile the stage moved its four far scan-input buffers to their pins
 as in the fifth pass, and the incremental route of their eight nets left
@@ -161,8 +177,7 @@ On the fifth pass's build, ``signoff run signoff/attn_lane.toml --release``
 without ``--release``: no configuration lists a fault for the release
 alone, and nothing is pending.
 
-No ``--release`` run was made on this build: no configuration other than
-the lane has passed in it.
+No ``--release`` run was made on this build.
 
 7 What was not checked
 ======================
@@ -172,8 +187,7 @@ the lane has passed in it.
   run reports its ``lock`` check as not applicable; the clone's
   ``signoff/`` files are those of the commit, identical to the lock (CI's
   ``lock`` step compares them in the working tree).
-- The tile, the ECO'd lane's sign-off and the ECO'd tile were not judged
-  on this build, and the own checks (flat timing, scan flush, four-state
+- The tile and the ECO'd tile were not judged on this build, and the own checks (flat timing, scan flush, four-state
   check, targets) were not run on it.
 - ``eco-lane`` has no content key: a second ``make`` runs the 63-minute
   stage again even when its inputs are unchanged.

@@ -132,9 +132,11 @@ Open:
   slew, `input1187/A` 0.3208 ns against 0.32 ns, a buffer 95 um from its
   pin `dr3_data[227]` (the stream now built with the 60 ps clock slew step);
   the tile's repair stage stopped on one M2 spacing violation left by the
-  route of its moved scan-input buffers' nets; the ECO'd lane routed clean,
-  the ECO'd lane's and both tiles' sign-off runs and the own checks not yet
-  run on that build.
+  route of its moved scan-input buffers' nets; the ECO'd lane SIGNOFF
+  PASS with the fifth pass's figures; both tiles' sign-off runs and the
+  own checks not yet run on that build. A first fix of the stream's slew
+  (every input buffer over 60 um from its pin moved to it) did not route
+  to zero violations and was not kept.
 - Release 1.0 and its tag, which need that clean run and SIGNOFF PASS at
   every configuration. `signoff run --release` was run at the lane only
   (fifth pass's build: SIGNOFF PASS, 29 checks).
