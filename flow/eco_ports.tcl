@@ -8,11 +8,13 @@
 # pin is driven over the whole wire by the port's weak driver: on the
 # fourth-pass tile scan_in[3] reached its buffer, 139 um away beside
 # lane 1, after 114.5 ps with a 228 ps slew at the slow corner, and
-# flat timing missed setup into the lane by 15.2 ps. Each such buffer
-# is moved next to its pin and sized to drive the wire; every other
-# cell stays locked, and only the two nets of a moved buffer are routed
-# again. Levels that do not set PORT_BUFFER_DISTANCE (um) are left as
-# they are.
+# flat timing missed setup into the lane by 15.2 ps. Each buffer further
+# than PORT_BUFFER_DISTANCE (um) from its pin is moved towards it, to
+# PORT_BUFFER_REACH um from the pin (next to it when unset), and sized
+# to PORT_BUFFER_CELL to drive the rest of the wire; every other cell
+# stays locked, and only the two nets of a moved buffer are routed
+# again. Levels that do not set PORT_BUFFER_DISTANCE are left as they
+# are.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 proc centre {box} {
@@ -30,12 +32,47 @@ proc clear_wires {nets} {
 
 # The router can stop on a pin that it finds no access to, on a net
 # that was not touched. That net then loses its wires too and the route
-# is run again.
+# is run again. Violations left after a route are handled the same way:
+# the nets that the router's report names lose their wires and are
+# routed again (the sixth-pass tile kept one M2 spacing violation
+# between a moved buffer's net and a lane's pin). Returns the number of
+# violations left after the last attempt.
+proc drc_nets {file} {
+  set block [ord::get_db_block]
+  set nets {}
+  if {![file exists $file]} {
+    return $nets
+  }
+  set report [open $file]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      regsub {^net:} $source {} name
+      if {[string match *:* $name]} continue
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  close $report
+  return [lsort -unique $nets]
+}
+
+proc reroute {nets} {
+  global_route -start_incremental
+  clear_wires $nets
+  global_route -end_incremental
+}
+
 proc route {} {
+  set drc $::env(REPORTS_DIR)/5_route_drc_ports.rpt
+  set left -1
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    file delete -force $drc
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_ports.rpt -verbose 1
+      detailed_route -output_drc $drc -droute_end_iter 30 -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {
@@ -43,10 +80,18 @@ proc route {} {
       if {![llength $counts]} {
         error "eco_ports: the router reported no violation count"
       }
-      if {[lindex $counts end] != 0} {
-        error "eco_ports: [lindex $counts end] routing violations left"
+      set left [lindex $counts end]
+      if {$left == 0} {
+        return 0
       }
-      return
+      set nets [drc_nets $drc]
+      if {![llength $nets] || [llength $nets] > 20} {
+        puts "eco_ports: $left routing violations left, on [llength $nets] named nets"
+        return $left
+      }
+      puts "eco_ports: $left routing violations left, rerouting [join [lmap n $nets {$n getName}] {, }]"
+      reroute $nets
+      continue
     }
     if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
       error $message
@@ -56,11 +101,9 @@ proc route {} {
       error $message
     }
     puts "eco_ports: no access to $pin, rerouting [[$term getNet] getName] as well"
-    global_route -start_incremental
-    clear_wires [list [$term getNet]]
-    global_route -end_incremental
+    reroute [list [$term getNet]]
   }
-  error "eco_ports: detailed route failed four times"
+  return $left
 }
 
 # The stage's work, in a procedure so that a level with nothing to move
@@ -77,6 +120,10 @@ proc move_port_buffers {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set limit [expr {$::env(PORT_BUFFER_DISTANCE) * $units}]
+  set reach 0
+  if {[info exists ::env(PORT_BUFFER_REACH)] && $::env(PORT_BUFFER_REACH) ne ""} {
+    set reach [expr {$::env(PORT_BUFFER_REACH) * $units}]
+  }
   set master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
   if {$master eq "NULL"} {
     error "eco_ports: no cell $::env(PORT_BUFFER_CELL)"
@@ -117,8 +164,12 @@ proc move_port_buffers {} {
   set nets {}
   foreach move $moves {
     lassign $move port inst px py distance
-    set x [expr {max([$core xMin], min($px, [$core xMax] - [$master getWidth]))}]
-    set y [expr {max([$core yMin], min($py, [$core yMax] - [$master getHeight]))}]
+    lassign [centre [$inst getBBox]] ix iy
+    set share [expr {min(1.0, double($reach) / $distance)}]
+    set tx [expr {round($px + ($ix - $px) * $share)}]
+    set ty [expr {round($py + ($iy - $py) * $share)}]
+    set x [expr {max([$core xMin], min($tx, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($ty, [$core yMax] - [$master getHeight]))}]
     puts [format "eco_ports: %s, %s (%s) %.1f um from its pin, to (%.3f, %.3f) as %s" \
       [$port getName] [$inst getName] [[$inst getMaster] getName] [expr {double($distance) / $units}] \
       [expr {double($x) / $units}] [expr {double($y) / $units}] [$master getName]]
@@ -158,7 +209,19 @@ proc move_port_buffers {} {
   # ---------------------------------------------------------------------
   clear_wires $nets
 
-  route
+  set left [route]
+  set status [open $::env(RESULTS_DIR)/eco_ports.status w]
+  if {$left != 0} {
+    # The moves are dropped rather than left half-routed: the level keeps
+    # the database of eco_apply.tcl, sign-off judges it as it is, and the
+    # status file and this warning say so.
+    puts "eco_ports: WARNING $left routing violations left after the moves; moves dropped, database unchanged"
+    puts $status "dropped: [llength $moved] moves, $left routing violations left"
+    close $status
+    return
+  }
+  puts $status "moved: [llength $moved] input buffers, [llength $nets] nets routed again"
+  close $status
 
   # Fill of every flavour that the level's repair may use: the detailed
   # placer fills a gap beside an SLVT cell with SLVT fill only (DPL-0050).

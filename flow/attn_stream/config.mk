@@ -49,3 +49,17 @@ export PLACE_DENSITY = 0.60
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 15
 export SLEW_MARGIN        = 20
+
+# ---------------------------------------------------------------------
+# Far input buffers (repair stage, flow/eco_ports.tcl)
+# ---------------------------------------------------------------------
+# The sixth pass read 0.3208 ns (limit 0.32) at the slow corner on the
+# input buffer of dr3_data[227], drawn 95 um from its east-edge pin and
+# driven over that wire by the port's driver. Buffers further than 80 um
+# from their pins are moved to 40 um from them, along the way to where
+# the placer drew them, and sized to drive the rest. Moving the 77
+# buffers beyond 60 um into a column at the pin edge left about 800
+# routing violations that the router did not clear.
+export PORT_BUFFER_DISTANCE = 80
+export PORT_BUFFER_REACH    = 40
+export PORT_BUFFER_CELL     = BUFx6f_ASAP7_75t_L
