@@ -116,7 +116,7 @@ repair-lane repair-stream repair-tile: repair-%: finish-%
 	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	$(call orfs,$*) FLOW_VARIANT=repair ECO_SOURCE_VARIANT=base \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply run && \
-	$(call orfs,$*) FLOW_VARIANT=repair \
+	$(call orfs,$*) FLOW_VARIANT=repair ECO_SOURCE_VARIANT=base \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_ports.tcl RUN_LOG_NAME_STEM=5_6_eco_ports run && \
 	cp $(call variant,$*,repair)/6_1_fill.sdc $(call variant,$*,repair)/6_final.sdc && \
 	$(call orfs,$*) FLOW_VARIANT=repair do-6_report do-gds && \

@@ -35,8 +35,10 @@ proc clear_wires {nets} {
 # is run again. Violations left after a route are handled the same way:
 # the nets that the router's report names lose their wires and are
 # routed again (the sixth-pass tile kept one M2 spacing violation
-# between a moved buffer's net and a lane's pin). Returns the number of
-# violations left after the last attempt.
+# between a moved buffer's net and a lane's pin); clock nets and the
+# nets of violations that the database had before are left alone.
+# Returns 0 when no more violations are left than the database had, else
+# the number left after the last attempt.
 proc drc_nets {file} {
   set block [ord::get_db_block]
   set nets {}
@@ -50,13 +52,28 @@ proc drc_nets {file} {
       regsub {^net:} $source {} name
       if {[string match *:* $name]} continue
       set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
         lappend nets $net
       }
     }
   }
   close $report
   return [lsort -unique $nets]
+}
+
+# Violations that the routed database already had before this stage
+# (the source variant's last route report): the sixth- and seventh-pass
+# stream kept two M6 spacings between its clock and two east-edge pins
+# after 64 iterations. The stage is held to leave no more than these.
+proc source_violations {} {
+  set file [file join [file dirname $::env(REPORTS_DIR)] $::env(ECO_SOURCE_VARIANT) 5_route_drc.rpt]
+  if {![file exists $file]} {
+    error "eco_ports: no route report $file"
+  }
+  set report [open $file]
+  set text [read $report]
+  close $report
+  return [list [regexp -all {violation type:} $text] [drc_nets $file]]
 }
 
 proc reroute {nets} {
@@ -67,12 +84,14 @@ proc reroute {nets} {
 
 proc route {} {
   set drc $::env(REPORTS_DIR)/5_route_drc_ports.rpt
+  lassign [source_violations] before known
+  puts "eco_ports: the routed database had $before routing violations"
   set left -1
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     file delete -force $drc
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $drc -droute_end_iter 30 -verbose 1
+      detailed_route -output_drc $drc -droute_end_iter 20 -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {
@@ -81,10 +100,15 @@ proc route {} {
         error "eco_ports: the router reported no violation count"
       }
       set left [lindex $counts end]
-      if {$left == 0} {
+      if {$left <= $before} {
         return 0
       }
-      set nets [drc_nets $drc]
+      set nets {}
+      foreach net [drc_nets $drc] {
+        if {[lsearch -exact $known $net] < 0} {
+          lappend nets $net
+        }
+      }
       if {![llength $nets] || [llength $nets] > 20} {
         puts "eco_ports: $left routing violations left, on [llength $nets] named nets"
         return $left
@@ -129,6 +153,26 @@ proc move_port_buffers {} {
     error "eco_ports: no cell $::env(PORT_BUFFER_CELL)"
   }
 
+  # With PORT_BUFFER_OVER_SLEW = 1 only buffers whose input eco.tcl
+  # found over the slew limit on sign-off's parasitics, after its swaps,
+  # are moved (its report eco_slew.rpt, in this variant's reports).
+  set over_slew {}
+  set slew_only [expr {[info exists ::env(PORT_BUFFER_OVER_SLEW)] && $::env(PORT_BUFFER_OVER_SLEW) eq "1"}]
+  if {$slew_only} {
+    set file [file join $::env(REPORTS_DIR) eco_slew.rpt]
+    if {![file exists $file]} {
+      error "eco_ports: PORT_BUFFER_OVER_SLEW set and no slew report $file"
+    }
+    set report [open $file]
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {^(\S+)/A\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} {
+        lappend over_slew $name
+      }
+    }
+    close $report
+    puts "eco_ports: buffers with an input over the slew limit: [llength $over_slew] ([join $over_slew {, }])"
+  }
+
   # ---------------------------------------------------------------------
   # Far input buffers
   # ---------------------------------------------------------------------
@@ -141,6 +185,7 @@ proc move_port_buffers {} {
     if {[llength $loads] != 1} continue
     set inst [[lindex $loads 0] getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {$slew_only && [lsearch -exact $over_slew [$inst getName]] < 0} continue
     lassign [centre [$port getBBox]] px py
     lassign [centre [$inst getBBox]] ix iy
     set distance [expr {abs($ix - $px) + abs($iy - $py)}]

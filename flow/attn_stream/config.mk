@@ -55,11 +55,14 @@ export SLEW_MARGIN        = 20
 # ---------------------------------------------------------------------
 # The sixth pass read 0.3208 ns (limit 0.32) at the slow corner on the
 # input buffer of dr3_data[227], drawn 95 um from its east-edge pin and
-# driven over that wire by the port's driver. Buffers further than 80 um
-# from their pins are moved to 40 um from them, along the way to where
-# the placer drew them, and sized to drive the rest. Moving the 77
-# buffers beyond 60 um into a column at the pin edge left about 800
-# routing violations that the router did not clear.
-export PORT_BUFFER_DISTANCE = 80
+# driven over that wire by the port's driver. Only buffers whose input
+# the repair stage still finds over the limit on sign-off's parasitics
+# are moved, to 40 um from their pins along the way to where the placer
+# drew them, and sized to drive the rest. Moving every buffer beyond a
+# distance did not route: the 77 beyond 60 um, put at their pins, left
+# about 800 violations (sixth pass); the 51 beyond 80 um, put 40 um
+# from them, 1,974 after the first iteration (seventh pass).
+export PORT_BUFFER_DISTANCE = 40
+export PORT_BUFFER_OVER_SLEW = 1
 export PORT_BUFFER_REACH    = 40
 export PORT_BUFFER_CELL     = BUFx6f_ASAP7_75t_L
