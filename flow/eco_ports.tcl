@@ -82,16 +82,20 @@ proc reroute {nets} {
   global_route -end_incremental
 }
 
-proc route {} {
+proc route {routed} {
   set drc $::env(REPORTS_DIR)/5_route_drc_ports.rpt
   lassign [source_violations] before known
-  puts "eco_ports: the routed database had $before routing violations"
+  puts "eco_ports: the routed database had $before routing violations at the end of its route"
+  set iterations 20
+  if {[info exists ::env(PORT_BUFFER_ROUTE_ITERATIONS)] && $::env(PORT_BUFFER_ROUTE_ITERATIONS) ne ""} {
+    set iterations $::env(PORT_BUFFER_ROUTE_ITERATIONS)
+  }
   set left -1
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     file delete -force $drc
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $drc -droute_end_iter 20 -verbose 1
+      detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {
@@ -101,6 +105,27 @@ proc route {} {
       }
       set left [lindex $counts end]
       if {$left <= $before} {
+        return 0
+      }
+      # The router checks the whole block again, and on a database read
+      # back it finds violations that its own route had not reported
+      # (the seventh-pass stream: 2 at the end of its route, 598 in
+      # drt::check_drc of its final database, before and after the
+      # repair's swaps alike, 398 of them M2 and M3 end-of-line
+      # keep-outs; sign-off's deck passed that database). With
+      # PORT_BUFFER_ACCEPT_ROUTED = 1 the moves stand when no violation
+      # left names a net that this stage routed; the rest is sign-off's
+      # DRC's to judge, and the count is printed and kept in the status.
+      set named [drc_nets $drc]
+      set own {}
+      foreach net $routed {
+        if {[lsearch -exact $named $net] >= 0} {
+          lappend own [$net getName]
+        }
+      }
+      if {[info exists ::env(PORT_BUFFER_ACCEPT_ROUTED)] && $::env(PORT_BUFFER_ACCEPT_ROUTED) eq "1" && ![llength $own]} {
+        puts "eco_ports: $left routing violations left, none on the [llength $routed] nets routed here"
+        set ::violations_elsewhere $left
         return 0
       }
       set nets {}
@@ -115,6 +140,7 @@ proc route {} {
       }
       puts "eco_ports: $left routing violations left, rerouting [join [lmap n $nets {$n getName}] {, }]"
       reroute $nets
+      lappend routed {*}$nets
       continue
     }
     if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
@@ -126,6 +152,7 @@ proc route {} {
     }
     puts "eco_ports: no access to $pin, rerouting [[$term getNet] getName] as well"
     reroute [list [$term getNet]]
+    lappend routed [$term getNet]
   }
   return $left
 }
@@ -254,7 +281,8 @@ proc move_port_buffers {} {
   # ---------------------------------------------------------------------
   clear_wires $nets
 
-  set left [route]
+  set ::violations_elsewhere 0
+  set left [route $nets]
   set status [open $::env(RESULTS_DIR)/eco_ports.status w]
   if {$left != 0} {
     # The moves are dropped rather than left half-routed: the level keeps
@@ -266,6 +294,9 @@ proc move_port_buffers {} {
     return
   }
   puts $status "moved: [llength $moved] input buffers, [llength $nets] nets routed again"
+  if {$::violations_elsewhere} {
+    puts $status "router's violations left on nets not routed here: $::violations_elsewhere"
+  }
   close $status
 
   # Fill of every flavour that the level's repair may use: the detailed

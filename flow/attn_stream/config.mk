@@ -66,3 +66,10 @@ export PORT_BUFFER_DISTANCE = 40
 export PORT_BUFFER_OVER_SLEW = 1
 export PORT_BUFFER_REACH    = 40
 export PORT_BUFFER_CELL     = BUFx6f_ASAP7_75t_L
+# The router takes each iteration over the whole stream (about 8 minutes
+# at 11 threads) and, with one buffer moved, started from 751 violations
+# on a database whose own route had ended at 2 (seventh pass): three
+# iterations, and the moves stand when none of the violations left is on
+# a net that the stage routed.
+export PORT_BUFFER_ROUTE_ITERATIONS = 3
+export PORT_BUFFER_ACCEPT_ROUTED    = 1
