@@ -51,25 +51,18 @@ export HOLD_SLACK_MARGIN  = 15
 export SLEW_MARGIN        = 20
 
 # ---------------------------------------------------------------------
-# Far input buffers (repair stage, flow/eco_ports.tcl)
+# Far input buffers (repair stage, flow/eco_ports.tcl): not set
 # ---------------------------------------------------------------------
 # The sixth pass read 0.3208 ns (limit 0.32) at the slow corner on the
 # input buffer of dr3_data[227], drawn 95 um from its east-edge pin and
-# driven over that wire by the port's driver. Only buffers whose input
-# the repair stage still finds over the limit on sign-off's parasitics
-# are moved, to 40 um from their pins along the way to where the placer
-# drew them, and sized to drive the rest. Moving every buffer beyond a
-# distance did not route: the 77 beyond 60 um, put at their pins, left
-# about 800 violations (sixth pass); the 51 beyond 80 um, put 40 um
-# from them, 1,974 after the first iteration (seventh pass).
-export PORT_BUFFER_DISTANCE = 40
-export PORT_BUFFER_OVER_SLEW = 1
-export PORT_BUFFER_REACH    = 40
-export PORT_BUFFER_CELL     = BUFx6f_ASAP7_75t_L
-# The router takes each iteration over the whole stream (about 8 minutes
-# at 11 threads) and, with one buffer moved, started from 751 violations
-# on a database whose own route had ended at 2 (seventh pass): three
-# iterations, and the moves stand when none of the violations left is on
-# a net that the stage routed.
-export PORT_BUFFER_ROUTE_ITERATIONS = 3
-export PORT_BUFFER_ACCEPT_ROUTED    = 1
+# driven over that wire by the port's driver. Three moves of input
+# buffers on the routed stream did not route (records sixth-pass and
+# seventh-pass): the 77 beyond 60 um put at their pins (about 800
+# violations left), the 51 beyond 80 um put 40 um from them (1,974 after
+# the first iteration), and the one over the slew limit put 40 um from
+# its pin (751 and 710 after two iterations, then a pin without access
+# on an untouched net and 18,473 after the route began again). The router
+# finds 598 violations on the stream's routed database read back, where
+# its own route had ended at 2, and works on all of them. The stage is
+# therefore not enabled here; the miss stands until the buffers are held
+# near their pins before routing.
