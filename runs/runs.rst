@@ -49,6 +49,9 @@ tile the partitions too. The following table gives the runs in order.
    sixth-pass                lane         sign-off        +9.5 ps    0           +4.8 ps      0          0           5,963 um2
    sixth-pass                stream       sign-off        +18.6 ps   0           +3.8 ps      0          0           17,578 um2
    sixth-pass                lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,002 um2
+   seventh-pass              lane         sign-off        +9.5 ps    0           +4.8 ps      0          0           5,963 um2
+   seventh-pass              stream       sign-off        +18.6 ps   0           +3.8 ps      0          0           17,578 um2
+   seventh-pass              lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,002 um2
    ========================  ===========  ==============  =========  ==========  ===========  =========  ==========  ===========
 
 The slack of ``lane-route`` and ``stream-route`` is that of their global
@@ -81,7 +84,12 @@ signed off). The sixth ran ``make signoff`` from a clean checkout
 into an empty build folder (``sixth-pass``): the lane signed off as in the
 fourth pass, the stream failed on one input slew 0.8 ps over its limit, and
 the tile's repair stage stopped on one routing violation, and the ECO'd
-lane signed off as in the fifth pass.
+lane signed off as in the fifth pass. The seventh ran it again
+(``seventh-pass``): three moves of the stream's far input buffers on its
+routed database did not route, and the stream's one slew miss went to the
+pending list; the lane and the ECO'd lane signed off with the same
+figures, and the tile, now built past its repair stage, missed clock slew
+and port skew in the result buffer and kept its router's one M2 spacing.
 
 Each record gives the command lines that matter. A layout picture of a
 database is made with ``flow/picture.py`` from the level's final database:

@@ -29,8 +29,9 @@ views written again with derated input checks (`5fe02af`), the fourth
 pass's routed tile through the repair stage of `da64ca2` (SLVT swaps, far
 input buffers moved to their pins), and the ECO'd lane made again by the
 stage of `999bad3`. Each level's figures were recorded by its sign-off run
-in `runs/signoff.csv` (lane `21974a4`, stream `611c20f`, the others in the
-commit that lands this pass).
+in `runs/signoff.csv` (lane `21974a4`, stream `611c20f`, the others in
+`c1d8151`); that file now holds the clean build's records of the seventh
+pass for the lane, the stream and the tile (section Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -55,7 +56,7 @@ commit that lands this pass).
 | Coverage, every level | 90 % of lines and branches | lane 100 / 100 %, stream 99.5 / 99.5 %, tile 99.6 / 99.6 % | CI |
 | Mutants | 26 of 30, 14 of 20 | passed at the lane and the stream; tile passed | sign-off |
 
-Sign-off verdicts of this build:
+Sign-off verdicts of the stage-by-stage builds:
 
 | Configuration | Verdict | Setup / hold | Record |
 |---|---|---|---|
@@ -78,17 +79,27 @@ runs in `build/signoff`) gives each level's verdict and the own checks.
 
 ## Status
 
-The lane (fourth pass), the stream (third pass), the tile, the ECO'd lane
-and the ECO'd tile (fifth pass) are **signed off** (SIGNOFF PASS at all
-five configurations, recorded in `runs/signoff.csv`); `signoff/pending` is
-empty. Flat timing passes across the frozen tile and its
-partitions (setup +0.5 ps, hold +4.7 ps) and across the ECO'd tile (+5.0,
-+4.7 ps), as do the scan
-flush, the four-state reset check and the lane's and tile's targets.
-Release 1.0 has not been made: no clean `make signoff` has passed. CI
-(`.ci/run`, 16 checks) passed at `27d758f` on the present machine, from a
-fresh clone with an empty home folder; the commits after it change the
-repair stage's `flow/eco_ports.tcl` (`abac5ab`), records and documents.
+Stage-by-stage builds (records `third-pass` to `fifth-pass`) gave SIGNOFF
+PASS at all five configurations, with the figures above. No `make signoff`
+from a clean checkout has passed yet, so release 1.0 has not been made.
+The second clean run (record `seventh-pass`: flow of commit `81ac1f4`,
+pending list of `cdbd1e6`, figures in `runs/signoff.csv`) gave:
+
+| Configuration | Verdict | Setup / hold | What is open |
+|---|---|---|---|
+| `attn_lane` | **SIGNOFF PASS**, 28 checks | +9.5 / +4.8 ps | nothing |
+| `attn_stream` | SIGNOFF OPEN | +18.6 / +3.8 ps | one input slew, `input1187/A` 0.3208 ns against 0.32 ns at SS (the pending row) |
+| `attn_tile` | not signed off | see `seventh-pass` | clock slew at TT 78.3 ps against 60 on 24 result-buffer leaves; port skew 67.7 ps against 50 at one result register; one M2 spacing that the router left beside lane 3 |
+| `attn_lane_eco` | **SIGNOFF PASS**, 29 checks | +12.0 / +4.3 ps | nothing |
+| `attn_tile_eco` | not judged on this build by the landing | | |
+
+Flat timing, the scan flush, the four-state check and the targets script
+were not run on that build. `signoff/pending` holds one row: the stream's
+input slew, after three moves of far input buffers on the routed stream
+that its router did not route (records `sixth-pass`, `seventh-pass`). CI
+(`.ci/run`, 16 checks) passed at `27d758f`; the commits since change the
+repair stage's `flow/eco_ports.tcl`, the stream's flow settings, the
+pending list, records and documents.
 
 The RTL is frozen at commit `263b195`. Later RTL changes need a reason from
 a sign-off report, a review finding or a failing test; the one since
@@ -101,9 +112,10 @@ level and mutants; constraints for `func` and `shift`; scan (12 chains);
 clock trees on one insertion delay; the repair stage on the routed database
 (`make repair-LEVEL`: threshold-voltage swaps, SLVT at the tile, and far
 input buffers moved to their pins); partition timing views whose input
-checks carry the constraints' on-chip variation; the sign-off of the lane,
-the stream, the tile, the ECO'd lane and the ECO'd tile; flat timing of
-both tiles; the hand-off views of every level, frozen and ECO'd (`make
+checks carry the constraints' on-chip variation; on stage-by-stage
+builds, the sign-off of the lane, the stream, the tile, the ECO'd lane and
+the ECO'd tile and flat timing of both tiles; on a clean build, the sign-off
+of the lane and the ECO'd lane; the hand-off views of every level, frozen and ECO'd (`make
 handoff`); the sliding-window change as an
 RTL patch with its model, cases, bench runs and design review (`eco/`,
 specification section 8) and as a layout ECO that touches 318 of the
@@ -112,34 +124,30 @@ SDC unchanged.
 
 Open:
 
-- Flat timing leaves 0.5 ps on `scan_in[1]` into lane 0: the tile's
-  sign-off reads that input 20 ps better, since a partition view's check is
-  written for an ideal edge at its pin, while the top's buffer reaches the
-  lane's pin with a 144 ps slew (record `fifth-pass`, section 6).
+- A clean `make signoff` that passes at all five configurations, and with
+  it release 1.0, its `signoff run --release` runs and the tag. On the
+  present machine the run takes about four hours (record `sixth-pass`,
+  section 3).
+- The stream's input slew (pending): the input buffer of `dr3_data[227]`
+  stands 95 um from its pin, and the port's driver takes the whole wire.
+  Moving buffers on the routed stream fails in its router, which finds 598
+  violations on the stream's database read back where its own route ended
+  at 2 (record `seventh-pass`, section 2). The next step holds input
+  buffers near their pins before routing.
+- The tile of the clean build: clock slew in the result buffer's gated
+  banks, one port-register skew, and the router's one leftover M2 spacing
+  (record `seventh-pass`, section 4).
+- Flat timing leaves 0.5 ps on `scan_in[1]` into lane 0 (fifth pass): the
+  tile's sign-off reads that input 20 ps better, since a partition view's
+  check is written for an ideal edge at its pin, while the top's buffer
+  reaches the lane's pin with a 144 ps slew (record `fifth-pass`, section 6).
 - The stream's starting utilization (53.3 % against 52 %), which the locked
   outline fixes (`scripts/check_targets.py` fails on it).
-- The stream was signed off on the third pass with its clock slew step at
-  75 ps; it was not rebuilt with the 60 ps step, and its views only were
-  written again on this pass.
-- No clean `make signoff` has yet passed. The figures above come from
-  levels built stage by stage in `make signoff`'s order (records
-  `third-pass`, `fourth-pass`, `fifth-pass`); the tile's own layout there
-  is the fourth pass's, built on the views before their checks were
-  derated. The first clean run (record `sixth-pass`, commit `27d758f`,
-  resumed at `abac5ab` after a fix to the repair stage) took about four
-  hours to the tile on the present machine and gave: the lane SIGNOFF PASS
-  with the fourth pass's figures; the stream SIGNOFF FAIL on one input
-  slew, `input1187/A` 0.3208 ns against 0.32 ns, a buffer 95 um from its
-  pin `dr3_data[227]` (the stream now built with the 60 ps clock slew step);
-  the tile's repair stage stopped on one M2 spacing violation left by the
-  route of its moved scan-input buffers' nets; the ECO'd lane SIGNOFF
-  PASS with the fifth pass's figures; both tiles' sign-off runs and the
-  own checks not yet run on that build. A first fix of the stream's slew
-  (every input buffer over 60 um from its pin moved to it) did not route
-  to zero violations and was not kept.
-- Release 1.0 and its tag, which need that clean run and SIGNOFF PASS at
-  every configuration. `signoff run --release` was run at the lane only
-  (fifth pass's build: SIGNOFF PASS, 29 checks).
+- The ECO'd lane's stage has no content key: every `make` runs its 63
+  minutes again.
+- The figures of the targets table come from levels built stage by stage
+  (records `third-pass`, `fourth-pass`, `fifth-pass`); the tile's own layout
+  there is the fourth pass's.
 
 ## Use
 
