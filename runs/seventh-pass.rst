@@ -129,9 +129,26 @@ The clock misses are in the result buffer's gated banks (record
 ``tile-closure``: 84.6 ps on the first pass). The fifth pass's tile, whose placement was the fourth pass's, read 33.8 ps
 there; this tile, built on the partitions' derated views, places the
 result buffer differently, and a gated bank's leaves again reach 78 ps.
-Not read further in this pass: the tree below ``g_entry[31]``'s gate and
-``g_entry[27]``'s, and why one bank's register is clocked 68 ps after the
-mean of the port registers.
+The leaf nets of both registers, read from the tile's repaired database
+(own openroad session):
+
+.. code-block:: text
+
+   g_entry[31].entry_data[15]_reg  leaf clknet_4_8_0_..g_entry[31].entry_clk, BUFx8 at (209.9, 155.8) um,
+                                   3 sinks at x 205.3 to 209.5, y 87.5 to 156.3 um;
+                                   fed by clkbuf_2_2_0 (BUFx8) at (228.9, 171.7), fan-out 6
+   g_entry[27].entry_data[34]_reg  leaf clknet_4_0_0_..g_entry[27].entry_clk, BUFx8 at (235.2, 156.1) um,
+                                   3 sinks at x 204.8 to 235.9, y 131.5 to 156.1 um;
+                                   fed by clkbuf_2_0_0 (BUFx8) at (270.8, 156.1), fan-out 7
+
+A gated bank's registers lie in the top region and down the column
+channels between the lanes (x about 205 um lies in the channel west of
+lane 3, whose lower end is at y = 87.5 um), and the tree builder hangs
+registers up to 69 um apart on one leaf buffer: the wire gives the slew,
+and the far register's late clock gives the skew. The cause to remove is
+the result buffer's registers in the channels below the top region (a
+placement blockage or a region for ``u_result``), or leaves of a smaller
+diameter for the gated nets; neither was tried in this pass.
 
 The M2 spacing is the detailed router's own leftover: the tile's route
 reported this one violation from its seventh iteration to its last
@@ -151,5 +168,5 @@ column (``net2969`` at (283.9, 148.3) um) on an earlier pass.
 - Why the stream's database reads back with 598 violations in the router's
   own check, where its route ended at 2, was not found; the lane's and the
   tile's databases were not checked that way.
-- The tile's clock tree below the result buffer's gates was not read.
+- Of the tile's clock tree, only the two leaf nets above were read.
 - CI was not run on the commits of this pass.
