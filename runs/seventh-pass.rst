@@ -108,7 +108,9 @@ differs from the router's last count was not found.
    attn_tile     repair stage: four scan-input buffers moved to their pins, their 8 nets
                  routed again; the route kept the one violation that the tile's own route
                  had ended with, so the moves stood
-                 sign-off: clocks FAIL, routing FAIL (section 4); DRC, levels: see section 5
+                 sign-off: SIGNOFF FAIL, 26 passed; failed: routing, clocks (section 4);
+                 open: levels (the stream's verdict is OPEN); DRC (198 windows, 2,494 s) and
+                 LVS passed; setup +28.1 ps, hold +5.4 ps, 3,393.2 um2 of the top's own cells
 
 The repeated figures show that a level whose inputs are unchanged is built
 again to the same database at the same thread count.

@@ -89,7 +89,7 @@ pending list of `cdbd1e6`, figures in `runs/signoff.csv`) gave:
 |---|---|---|---|
 | `attn_lane` | **SIGNOFF PASS**, 28 checks | +9.5 / +4.8 ps | nothing |
 | `attn_stream` | SIGNOFF OPEN | +18.6 / +3.8 ps | one input slew, `input1187/A` 0.3208 ns against 0.32 ns at SS (the pending row) |
-| `attn_tile` | not signed off | see `seventh-pass` | clock slew at TT 78.3 ps against 60 on 24 result-buffer leaves; port skew 67.7 ps against 50 at one result register; one M2 spacing that the router left beside lane 3 |
+| `attn_tile` | SIGNOFF FAIL, 26 passed; failed: routing, clocks; open: levels (the stream's OPEN) | +28.1 / +5.4 ps | clock slew at TT 78.3 ps against 60 on 24 result-buffer leaves; port skew 67.7 ps against 50 at one result register; one M2 spacing that the router left beside lane 3 (the DRC deck passed) |
 | `attn_lane_eco` | **SIGNOFF PASS**, 29 checks | +12.0 / +4.3 ps | nothing |
 | `attn_tile_eco` | not judged on this build by the landing | | |
 
