@@ -53,6 +53,7 @@ tile the partitions too. The following table gives the runs in order.
    seventh-pass              stream       sign-off        +18.6 ps   0           +3.8 ps      0          0           17,578 um2
    seventh-pass              lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,002 um2
    seventh-pass              tile         sign-off        +28.1 ps   0           +5.4 ps      0          1           not read
+   seventh-pass              tile (ECO)   sign-off        +28.1 ps   0           +5.4 ps      0          1           not read
    ========================  ===========  ==============  =========  ==========  ===========  =========  ==========  ===========
 
 The slack of ``lane-route`` and ``stream-route`` is that of their global

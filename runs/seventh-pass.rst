@@ -111,6 +111,14 @@ differs from the router's last count was not found.
                  sign-off: SIGNOFF FAIL, 26 passed; failed: routing, clocks (section 4);
                  open: levels (the stream's verdict is OPEN); DRC (198 windows, 2,494 s) and
                  LVS passed; setup +28.1 ps, hold +5.4 ps, 3,393.2 um2 of the top's own cells
+   attn_lane_eco SIGNOFF PASS, 29 passed (frozen, equivalence, bench among them):
+                 setup +12.0 ps, hold +4.30 ps, 5,066.1 um2 of cells: the fifth pass's figures
+   attn_tile_eco SIGNOFF FAIL, 27 passed (frozen: 25 of 25, the top untouched); failed:
+                 routing, clocks, the tile's misses on the same top; open: levels;
+                 setup +28.1 ps, hold +5.4 ps
+
+Each run recorded its figures in ``runs/signoff.csv`` as it ended; that
+file holds this build's records of all five configurations.
 
 The repeated figures show that a level whose inputs are unchanged is built
 again to the same database at the same thread count.
@@ -165,8 +173,9 @@ column (``net2969`` at (283.9, 148.3) um) on an earlier pass.
 =================================
 
 - The own checks (flat timing of both tiles, scan flush, four-state check,
-  targets, clock report) run after all five sign-off runs and had not run
-  when this record was written; nor had ``signoff run --release``.
+  targets, clock report) start after all five sign-off runs; they were
+  still running when this record was written, and their results are not
+  recorded. ``signoff run --release`` was not run.
 - Why the stream's database reads back with 598 violations in the router's
   own check, where its route ended at 2, was not found; the lane's and the
   tile's databases were not checked that way.

@@ -91,15 +91,14 @@ pending list of `cdbd1e6`, figures in `runs/signoff.csv`) gave:
 | `attn_stream` | SIGNOFF OPEN | +18.6 / +3.8 ps | one input slew, `input1187/A` 0.3208 ns against 0.32 ns at SS (the pending row) |
 | `attn_tile` | SIGNOFF FAIL, 26 passed; failed: routing, clocks; open: levels (the stream's OPEN) | +28.1 / +5.4 ps | clock slew at TT 78.3 ps against 60 on 24 result-buffer leaves; port skew 67.7 ps against 50 at one result register; one M2 spacing that the router left beside lane 3 (the DRC deck passed) |
 | `attn_lane_eco` | **SIGNOFF PASS**, 29 checks | +12.0 / +4.3 ps | nothing |
-| `attn_tile_eco` | not judged on this build by the landing | | |
+| `attn_tile_eco` | SIGNOFF FAIL, 27 passed (frozen top among them); failed: routing, clocks; open: levels | +28.1 / +5.4 ps | the tile's misses, on the same top |
 
 Flat timing, the scan flush, the four-state check and the targets script
 were not run on that build. `signoff/pending` holds one row: the stream's
 input slew, after three moves of far input buffers on the routed stream
 that its router did not route (records `sixth-pass`, `seventh-pass`). CI
-(`.ci/run`, 16 checks) passed at `27d758f`; the commits since change the
-repair stage's `flow/eco_ports.tcl`, the stream's flow settings, the
-pending list, records and documents.
+(`.ci/run`, 16 checks) passed at `e3e5a7f` on the present machine, from a
+fresh clone with an empty home folder.
 
 The RTL is frozen at commit `263b195`. Later RTL changes need a reason from
 a sign-off report, a review finding or a failing test; the one since
