@@ -235,7 +235,14 @@ proc clone_clock_driver {block inst net index} {
   }
 }
 
+# A level may mend to a lower bound (CTS_CLOCK_SLEW_BOUND, ps at the slow
+# corner on placement parasitics): the tile's routed result buffer
+# leaves read 78.3 ps at the typical corner on sign-off's parasitics
+# after mending to 60 ps here (run seventh-pass).
 set clock_slew_limit 60.0
+if {[info exists ::env(CTS_CLOCK_SLEW_BOUND)] && $::env(CTS_CLOCK_SLEW_BOUND) ne ""} {
+  set clock_slew_limit $::env(CTS_CLOCK_SLEW_BOUND)
+}
 set clock_clone_span [expr {round(25.0 * $unit)}]
 set ladders {
   {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}

@@ -66,3 +66,13 @@ export SLEW_MARGIN        = 20
 # its own route had ended at 2, and works on all of them. The stage is
 # therefore not enabled here; the miss stands until the buffers are held
 # near their pins before routing.
+
+# ---------------------------------------------------------------------
+# Input buffers held near their pins (global placement, flow/
+# global_place_post.tcl)
+# ---------------------------------------------------------------------
+# Instead, each input buffer that global placement draws more than 60 um
+# from its pin is put 40 um from it before legalization, so that the
+# port's driver sees at most that wire.
+export PORT_BUFFER_HOLD       = 60
+export PORT_BUFFER_HOLD_REACH = 40

@@ -69,6 +69,14 @@ export SCAN_CHAINS        = 2
 export PLACE_DENSITY        = 0.50
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 
+# Input buffers further than 40 um from their pins are put 20 um from
+# them after global placement (flow/global_place_post.tcl): with the
+# channels beside lane 3 blocked, req_ready's buffer stood far enough
+# from its pin that the port's driver gave it 267 ps of slew, and the
+# fetch candidates missed setup by 27 ps after the tree.
+export PORT_BUFFER_HOLD       = 40
+export PORT_BUFFER_HOLD_REACH = 20
+
 # ---------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------
@@ -84,6 +92,12 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
                   -buf_list "$(CTS_BUF_LIST)"
+
+# The mended leaves read up to 78.3 ps at the typical corner once routed,
+# in the channel west of lane 3, after mending to 60 ps at the slow
+# corner on placement parasitics (run seventh-pass): the tile mends to
+# 50 ps.
+export CTS_CLOCK_SLEW_BOUND = 50
 
 # The tree's hold repair runs twice: one call left the kv input
 # registers' hold open (record fourth-pass).
