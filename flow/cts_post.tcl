@@ -244,6 +244,15 @@ if {[info exists ::env(CTS_CLOCK_SLEW_BOUND)] && $::env(CTS_CLOCK_SLEW_BOUND) ne
   set clock_slew_limit $::env(CTS_CLOCK_SLEW_BOUND)
 }
 set clock_clone_span [expr {round(25.0 * $unit)}]
+# A level may also split every buffer-driven net that spans more than
+# CTS_CLOCK_SPAN_BOUND um, whatever its estimated slew: at the tile one
+# BUFx8 leaf of a gated bank drove three flops 69 um apart down the
+# channel west of lane 3, under 60 ps here and 78.3 ps at the typical
+# corner once routed (run seventh-pass).
+set clock_span_bound 0
+if {[info exists ::env(CTS_CLOCK_SPAN_BOUND)] && $::env(CTS_CLOCK_SPAN_BOUND) ne ""} {
+  set clock_span_bound [expr {round($::env(CTS_CLOCK_SPAN_BOUND) * $unit)}]
+}
 set ladders {
   {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -256,20 +265,23 @@ for {set round 0} {$round < 4} {incr round} {
   set worst 0.0
   dict for {net slew} [clock_sink_slews] {
     if {$slew > $worst} { set worst $slew }
-    if {$slew <= $clock_slew_limit} continue
+    set box [$net getTermBBox]
+    set span [expr {max([$box dx], [$box dy])}]
+    set long [expr {$clock_span_bound > 0 && $span > $clock_span_bound && [llength [$net getITerms]] > 2}]
+    if {$slew <= $clock_slew_limit && !$long} continue
     incr over
     foreach term [$net getITerms] {
       if {![$term isOutputSignal]} continue
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
-      set box [$net getTermBBox]
-      set span [expr {max([$box dx], [$box dy])}]
       if {[string match BUF* $master] && $span > $clock_clone_span && [llength [$net getITerms]] > 2} {
         clone_clock_driver $block $inst $net $clones
         incr clones
         incr cloned
         continue
       }
+      # A net that is only too long keeps a driver other than a buffer
+      if {$slew <= $clock_slew_limit} continue
       foreach ladder $ladders {
         set step [lsearch -exact $ladder $master]
         if {$step >= 0 && $step < [llength $ladder] - 1} {
@@ -279,8 +291,8 @@ for {set round 0} {$round < 4} {incr round} {
       }
     }
   }
-  puts [format "cts: clock slew round %d, worst %.1f ps at the slow corner, %d nets over %.0f ps, %d drivers cloned, %d resized" \
-    $round $worst $over $clock_slew_limit $cloned $resized]
+  puts [format "cts: clock slew round %d, worst %.1f ps at the slow corner, %d nets over %.0f ps or %.0f um, %d drivers cloned, %d resized" \
+    $round $worst $over $clock_slew_limit [expr {double($clock_span_bound) / $unit}] $cloned $resized]
   if {$resized + $cloned == 0} break
   estimate_parasitics -placement
 }

@@ -70,10 +70,10 @@ export PLACE_DENSITY        = 0.50
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 
 # Input buffers further than 40 um from their pins are put 20 um from
-# them after global placement (flow/global_place_post.tcl): with the
-# channels beside lane 3 blocked, req_ready's buffer stood far enough
-# from its pin that the port's driver gave it 267 ps of slew, and the
-# fetch candidates missed setup by 27 ps after the tree.
+# them after global placement (flow/global_place_post.tcl): in a trial
+# with the channels beside lane 3 blocked, req_ready's buffer stood far
+# enough from its pin that the port's driver gave it 267 ps of slew, and
+# the fetch candidates missed setup by 27 ps after the tree.
 export PORT_BUFFER_HOLD       = 40
 export PORT_BUFFER_HOLD_REACH = 20
 
@@ -96,8 +96,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 # The mended leaves read up to 78.3 ps at the typical corner once routed,
 # in the channel west of lane 3, after mending to 60 ps at the slow
 # corner on placement parasitics (run seventh-pass): the tile mends to
-# 50 ps.
+# 50 ps, and splits every buffer-driven leaf net that spans more than
+# 40 um.
 export CTS_CLOCK_SLEW_BOUND = 50
+export CTS_CLOCK_SPAN_BOUND = 40
 
 # The tree's hold repair runs twice: one call left the kv input
 # registers' hold open (record fourth-pass).

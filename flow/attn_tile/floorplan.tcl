@@ -72,61 +72,6 @@ set kv_channel [list $plan::stream_width $plan::notch_y $plan::notch_x $plan::ti
 create_blockage -region $kv_channel -max_density 30
 
 # ---------------------------------------------------------------------
-# Channels beside lane 3
-# ---------------------------------------------------------------------
-# Global placement spilled the result buffer from the top region down
-# the channel west of lane 3 and the column east of it, to 70 um below
-# the lanes' north edge. One BUFx8 leaf of a gated bank then drove flops
-# 69 um apart down the channel, and the routed tree read 78.3 ps of
-# clock slew at the typical corner (limit 60) and 67.7 ps of skew at
-# one result register (run seventh-pass). The top's cells are held
-# within 40 um of the lanes' north edge: below that, both the channel
-# and the column are blocked. Blocked below 25 um, the sink clusters'
-# diameter, the displaced cells pushed the fetch candidates' logic west
-# under the stream, and the tree's repair left setup at -18.2 ps there
-# (against +21.3 ps unblocked); below 40 um, the column loses nothing
-# and the channel about 120 um2 of cells.
-set hold_depth 40.0
-set channel_x0 [expr {[lindex $plan::lane_x 2] + $plan::lane_width}]
-set channel_x1 [lindex $plan::lane_x 3]
-set column_x0  [expr {[lindex $plan::lane_x 3] + $plan::lane_width}]
-set blocked_y  [expr {$plan::lane_y + $plan::lane_height - $hold_depth}]
-# The rows are cut there as well, so that the tap and end cap cells
-# stand at the new row ends rather than in the blockage, where
-# legalization finds them outside every row.
-proc cut_rows_across {block x0 x1 y0 y1} {
-  set unit [$block getDbUnitsPerMicron]
-  lassign [lmap value [list $x0 $x1 $y0 $y1] {expr {round($value * $unit)}}] x0 x1 y0 y1
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} continue
-    set name    [$row getName]
-    set site    [$row getSite]
-    set orient  [$row getOrient]
-    set dir     [$row getDirection]
-    set spacing [$row getSpacing]
-    set step    [$site getWidth]
-    set start   [$box xMin]
-    set end     [$box xMax]
-    set y       [lindex [$row getOrigin] 1]
-    odb::dbRow_destroy $row
-    set left [expr {($x0 - $start) / $step}]
-    if {$left > 0} {
-      odb::dbRow_create $block ${name}_w $site $start $y $orient $dir $left $spacing
-    }
-    set right_x [expr {$start + (($x1 - $start + $step - 1) / $step) * $step}]
-    set right [expr {($end - $right_x) / $step}]
-    if {$right > 0} {
-      odb::dbRow_create $block ${name}_e $site $right_x $y $orient $dir $right $spacing
-    }
-  }
-}
-foreach {x0 x1} [list $channel_x0 $channel_x1 $column_x0 $plan::tile_width] {
-  cut_rows_across $block $x0 $x1 $plan::lane_y $blocked_y
-  create_blockage -region [list $x0 $plan::lane_y $x1 $blocked_y]
-}
-
-# ---------------------------------------------------------------------
 # Lane side edges
 # ---------------------------------------------------------------------
 # The router ran an M3 wire on the track 27 nm west of lane 3's west
