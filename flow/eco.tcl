@@ -36,7 +36,12 @@ proc flavour {inst to} {
   if {![regsub {_ASAP7_75t_[LR]$} $name "_ASAP7_75t_$to" other] || $other eq $name} {
     return ""
   }
-  return [[ord::get_db] findMaster $other]
+  set master [[ord::get_db] findMaster $other]
+  # a flavour that the kit lacks for this cell is no swap
+  if {$master eq "NULL"} {
+    return ""
+  }
+  return $master
 }
 
 proc swap_flavour {inst to} {
@@ -165,7 +170,7 @@ proc slow_nets {limit} {
   return $pins
 }
 
-proc slew_swaps {limit} {
+proc slew_swaps {limit {to L}} {
   set block [ord::get_db_block]
   set swaps 0
   foreach pin [slow_nets $limit] {
@@ -173,7 +178,7 @@ proc slew_swaps {limit} {
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       if {$inst ne "NULL" && ![$inst isBlock]} {
-        incr swaps [swap_flavour $inst L]
+        incr swaps [swap_flavour $inst $to]
       }
     }
   }
@@ -194,6 +199,13 @@ set slew_limit [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_buffering -skip_size_down
 puts "eco: [slew_swaps $slew_limit] drivers of slow nets swapped to L"
+# Where the level allows SLVT (the tile), drivers of nets still slow go
+# one flavour further: on the eighth pass's tile an OR4x1 (L) drove
+# _15315_/A2 across lane 3, 63 um away, and sign-off read 0.3205 ns at
+# SS (limit 0.32). The hold rounds below check the paths through them.
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] ne "NULL"} {
+  puts "eco: [slew_swaps $slew_limit SL] drivers of slow nets swapped to SL"
+}
 if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] ne "NULL"} {
   for {set round 0} {$round < 4} {incr round} {
     set swaps [setup_swaps SL $::env(ECO_SETUP_MARGIN) 15]
