@@ -74,12 +74,109 @@ for this limit):
 2 Clean build
 =============
 
-``make signoff`` from a clone of commit ``4303290`` with an empty build
-folder, started at 01:43 on the present machine (15 cores). The stream
-held 203 input buffers at placement (the trial's figure; the build
-repeats the trial to global route, 0 overflow, setup +22.0 ps and hold
-+0.5 ps after its repair). The partitions' detailed routes ended at 0
-(lane, the seventh pass's iterations) and 2 (stream) violations at about
-03:34; the lane's route ran slower than in the seventh pass while the
-trial tile was routed beside it. The verdicts follow in this record once
-the run has ended.
+``make signoff`` from a clone of commit ``4303290`` (the project's
+working tree beside it, so that the ``lock`` check compares the locked
+limits) into an empty build folder, started at 01:43 on the present
+machine (15 cores). Stage times: synthesis to global route 01:43 to 02:07;
+detailed routes 02:02 to 03:34 (lane 0 violations, the seventh pass's
+iterations; stream 2), slower than in the seventh pass while the trial
+tile was routed beside them; repair stages, views and the ECO'd lane's
+stage by 04:36; the tile from 03:50, routed at 0 violations by 04:15 and
+repaired at 04:17.
+
+The run was not left to end as started; what was run again, and why:
+
+- ``attn_stream`` gave SIGNOFF FAIL at 04:08 with every figure met: its
+  one failure was ``pending/slew/*/SS``, "nothing fails under the pending
+  row ... remove the row". Commit ``e7ed422`` emptied ``signoff/pending``
+  and the stream's sign-off was run again on the same build (04:11 to
+  04:38, SIGNOFF PASS). Both runs are recorded in ``runs/signoff.csv``.
+- The tile's first sign-off run (from 04:17) had passed 26 checks,
+  ``clocks`` and ``routing`` among them, and failed ``electrical`` on one
+  pin: ``_15315_/A2`` 0.3205 ns at SS (limit 0.32), an AO21 in the channel
+  west of lane 3 driven by an OR4x1 (L) 63 um away in the column east of
+  it. The repair stage had listed the pin at 0.3205 after its swaps.
+  Commit ``71585ff`` lets the repair stage take SLVT drivers for slow
+  nets where the level allows SLVT (the tile); on a copy of this build's
+  routed tile the stage swapped 35 drivers to SL and ``signoff run
+  --only electrical`` passed (13 of 13). The first tile run was stopped
+  at 04:38, before its DRC deck ended; ``make`` was stopped with it, and
+  the tile's repair stage, the ECO'd tile and the two tiles' sign-off
+  runs were made again in the same folder by the Makefile's own targets
+  (``repair-tile``, ``eco-tile``, ``signoff-run-attn_tile``,
+  ``signoff-run-attn_tile_eco``, with the partitions' finished targets
+  held by ``make -o``) at ``71585ff``. The ECO'd lane's sign-off, already
+  running, ended by itself (SIGNOFF PASS).
+- The own checks were run by hand with the ``signoff-own`` recipe's
+  commands, each as soon as its inputs existed.
+
+So this build is not one uninterrupted ``make signoff``: the partitions
+and the ECO'd lane come from the clean run at ``4303290`` (the stream's
+verdict with the pending list of ``e7ed422``), the tiles from the resumed
+targets at ``71585ff``.
+
+Verdicts (``runs/signoff.csv`` from these runs):
+
+::
+
+   configuration    verdict                          setup / hold      notes
+   attn_lane        SIGNOFF PASS, 28 checks          +9.47 / +4.80 ps  as in the seventh pass
+   attn_stream      SIGNOFF PASS, 28 checks          +16.5 / +5.58 ps  worst slew 0.2875 ns at SS (was 0.3208)
+   attn_lane_eco    SIGNOFF PASS, 29 checks          +12.0 / +4.30 ps  318 cells added
+   attn_tile        SIGNOFF PASS, 29 checks          +35.3 / +5.04 ps  clock slew 36.1 ps at TT (was 78.3), port skew
+                                                                       49.3 ps (limit 50, was 67.7), DRC deck 0, router 0
+   attn_tile_eco    SIGNOFF PASS, 30 checks          +35.3 / +5.04 ps  the same top, frozen, with four ECO'd lanes
+
+Own checks on this build:
+
+::
+
+   xcheck            PASS   no unknown control output in 1,447 cycles after reset
+   scan_flush        PASS   12 chains flushed
+   targets_lane      pass
+   targets_stream    MISS   starting utilization 53.3 % against 52 % +- 0.34 points
+                            (the locked outline; a listed miss)
+   targets_tile      pass   (SLVT 35 cells of 197,070; channels 8.64 um)
+   flat_timing       FAIL   func SS setup -2.2 ps, one path: scan_in[3] to
+                            u_lane1/u_query.active_words[359]_reg/SI; hold and
+                            every other mode and corner pass
+   flat_timing_eco   PASS   func SS setup +2.1 ps, FF hold +2.8 ps (the ECO'd tile)
+   clock_report      complete (skew and insertion delay at every level)
+
+The flat miss: the tile's input buffer ``input219`` (BUFx2, R flavour)
+drives 21.5 fF of wire from its place 20 um from the pin to lane 1's
+``scan_in[1]`` (90.7 ps, 175 ps slew at SS), and inside the lane four hold
+buffers follow; the tile's own sign-off times the same input against the
+lane's view and passes. The flat run's reference is the top's own
+register arrival (706.8 ps at SS, 55.7 ps later than the mean of every
+register). Next: held input buffers that drive a partition pin sized up
+(the repair stage's ``PORT_BUFFER_CELL``), or the lane's scan input hold
+buffers reduced by its port budget.
+
+Sign-off's lines for the tile's clocks (``build/signoff/attn_tile``):
+
+::
+
+   slew/func/TT          pass  36.071 ps (at most 60), u_result.g_entry[26].entry_data[56]_reg/CLK; 0 of 5421 pins over
+   port_skew/func/SS/clk pass  0.049284 ns (at most 0.05), res_data[46]_reg/CLK at 0.7561, mean 0.7069; 0 of 546 port registers over
+   port_skew/func/TT/clk pass  0.047492 ns (at most 0.05)
+   drc deck              pass  ran 258 rules
+   routing rules         pass  0 violations
+   levels attn_stream    pass  build/signoff/attn_stream/report.json says PASS
+
+The port skew passes by 0.7 ps at SS: the result register ``res_data[46]``
+is clocked 49.3 ps after the mean. ``runs/signoff-summary.txt`` was
+written by ``scripts/signoff_summary.py`` from these runs.
+
+3 What was not checked
+======================
+
+- The tiles were not built by one uninterrupted ``make signoff`` (section
+  2); a clean run at ``71585ff`` or later is needed for release 1.0.
+- Flat timing of the frozen tile fails (section 2); it was not mended.
+- The trial figures of section 1 come from OpenROAD's own extraction and
+  estimates, not sign-off's; sign-off judged only the clean build.
+- The split clock leaves also cloned a buffer that feeds lane 1's clock
+  pin (``clkclone_31`` in the flat report's paths); the tile's sign-off and
+  flat hold pass with it, and its effect on the lanes' insertion delay was
+  not read apart.

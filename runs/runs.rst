@@ -54,6 +54,11 @@ tile the partitions too. The following table gives the runs in order.
    seventh-pass              lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,002 um2
    seventh-pass              tile         sign-off        +28.1 ps   0           +5.4 ps      0          1           not read
    seventh-pass              tile (ECO)   sign-off        +28.1 ps   0           +5.4 ps      0          1           not read
+   eighth-pass               lane         sign-off        +9.5 ps    0           +4.8 ps      0          0           6,010 um2
+   eighth-pass               stream       sign-off        +16.5 ps   0           +5.6 ps      0          0           17,744 um2
+   eighth-pass               lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,050 um2
+   eighth-pass               tile         sign-off        +35.3 ps   0           +5.0 ps      0          0           72,584 um2
+   eighth-pass               tile (ECO)   sign-off        +35.3 ps   0           +5.0 ps      0          0           72,584 um2
    ========================  ===========  ==============  =========  ==========  ===========  =========  ==========  ===========
 
 The slack of ``lane-route`` and ``stream-route`` is that of their global
@@ -92,6 +97,11 @@ routed database did not route, and the stream's one slew miss went to the
 pending list; the lane and the ECO'd lane signed off with the same
 figures, and the tile, now built past its repair stage, missed clock slew
 and port skew in the result buffer and kept its router's one M2 spacing.
+The eighth (``eighth-pass``) held input buffers near their pins at global
+placement, split the tile's long clock leaves and kept router wires off the
+lanes' side edges: on a clean build the stream, the lane, the ECO'd lane
+and, after one more repair-stage change made on the same build, the tile
+signed off. Its design areas are the final report's ``Design area``.
 
 Each record gives the command lines that matter. A layout picture of a
 database is made with ``flow/picture.py`` from the level's final database:

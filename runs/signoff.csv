@@ -32,44 +32,44 @@ attn_lane_eco,wire_length_um,224304
 attn_stream,bench_cycles,30559
 attn_stream,bench_kv_bytes_per_cycle,15.585
 attn_stream,bench_kv_bytes_per_cycle_l64,14.721
-attn_stream,cell_area_um2,6341.99
+attn_stream,cell_area_um2,6367.92
 attn_stream,core_area_um2,30365.6
 attn_stream,die_area_um2,30536.4
 attn_stream,excepted_endpoints,0
 attn_stream,exceptions,2
-attn_stream,hold_slack_ns,0.003826
+attn_stream,hold_slack_ns,0.005579
 attn_stream,period_ns,1
-attn_stream,power_mw,74.8634
-attn_stream,setup_slack_ns,0.018565
+attn_stream,power_mw,75.0076
+attn_stream,setup_slack_ns,0.016525
 attn_stream,synth_cells,34418
 attn_stream,timed_endpoints,33890
-attn_stream,wire_length_um,428897
+attn_stream,wire_length_um,435183
 attn_tile,bench_cycles,30559
 attn_tile,bench_kv_bytes_per_cycle,15.585
 attn_tile,bench_kv_bytes_per_cycle_l64,14.721
-attn_tile,cell_area_um2,3393.19
+attn_tile,cell_area_um2,3433.59
 attn_tile,core_area_um2,95070.2
 attn_tile,die_area_um2,95368.6
 attn_tile,excepted_endpoints,0
 attn_tile,exceptions,2
-attn_tile,hold_slack_ns,0.005377
+attn_tile,hold_slack_ns,0.005039
 attn_tile,period_ns,1
-attn_tile,power_mw,276.52
-attn_tile,setup_slack_ns,0.028125
+attn_tile,power_mw,276.937
+attn_tile,setup_slack_ns,0.035272
 attn_tile,synth_cells,12951
 attn_tile,timed_endpoints,26716
-attn_tile,wire_length_um,248756
+attn_tile,wire_length_um,246375
 attn_tile_eco,bench_cycles,30559
 attn_tile_eco,bench_kv_bytes_per_cycle,15.585
-attn_tile_eco,cell_area_um2,3393.19
+attn_tile_eco,cell_area_um2,3433.59
 attn_tile_eco,core_area_um2,95070.2
 attn_tile_eco,die_area_um2,95368.6
 attn_tile_eco,excepted_endpoints,0
 attn_tile_eco,exceptions,2
-attn_tile_eco,hold_slack_ns,0.005377
+attn_tile_eco,hold_slack_ns,0.005039
 attn_tile_eco,period_ns,1
-attn_tile_eco,power_mw,276.613
-attn_tile_eco,setup_slack_ns,0.028125
+attn_tile_eco,power_mw,277.029
+attn_tile_eco,setup_slack_ns,0.035272
 attn_tile_eco,synth_cells,12951
 attn_tile_eco,timed_endpoints,26716
-attn_tile_eco,wire_length_um,248756
+attn_tile_eco,wire_length_um,246375

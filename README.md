@@ -10,9 +10,9 @@ ASAP7 hard macro at 1.0 GHz: a top level `attn_tile` with four hardened head
 lanes `attn_lane` (four 64x64 register-file macros each) and one hardened
 stream partition `attn_stream` (eight 256x128 SRAMs).
 
-![Routed tile: stream partition, four lanes, the top's cells in the top region and channels, the router's notch at the northeast](runs/tile-fifth.png)
+![Routed tile: stream partition, four lanes, the top's cells in the top region and channels, the router's notch at the northeast](runs/tile-eighth.png)
 
-The picture shows the routed tile of run `fifth-pass`, drawn from its final
+The picture shows the routed tile of run `eighth-pass`, drawn from its final
 database by `flow/picture.py`: partitions outlined and labeled, the top's
 standard cells as a density map, routing left out.
 
@@ -66,9 +66,10 @@ Sign-off verdicts of the stage-by-stage builds:
 | `attn_lane_eco` | **SIGNOFF PASS**, 29 checks (frozen, equivalence, bench among them) | +12.0 / +4.3 ps | `fifth-pass` |
 | `attn_tile_eco` | **SIGNOFF PASS**, 30 checks (frozen top, levels, LVS, DRC among them) | +21.1 / +4.7 ps | `fifth-pass` |
 
-Cells as placed, standard cells only: 33,958 in a lane and 42,188 in the
-stream (sign-off's `placed_cells`), 18,711 in the top, 196,731 in the
-tile; 34,276 in the ECO'd lane and 198,003 in the ECO'd tile; against the requirements' estimate of about 116,000. Synthesis gives
+Cells as placed, standard cells only (run `eighth-pass`, sign-off's
+`placed_cells`): 33,958 in a lane, 42,419 in the stream, 18,819 in the
+top, 197,070 in the tile; 34,276 in the ECO'd lane and 198,342 in the
+ECO'd tile; against the requirements' estimate of about 116,000. Synthesis gives
 30,658, 34,418 and 12,951 (170,001 in the tile). The lane width is
 `LANE_W` = 8 dims a cycle, which the 16 bytes a cycle of KV ingress sets:
 each lane takes one 8-byte key slice a cycle. Scan replacement, hold
@@ -80,25 +81,38 @@ runs in `build/signoff`) gives each level's verdict and the own checks.
 ## Status
 
 Stage-by-stage builds (records `third-pass` to `fifth-pass`) gave SIGNOFF
-PASS at all five configurations, with the figures above. No `make signoff`
-from a clean checkout has passed yet, so release 1.0 has not been made.
-The second clean run (record `seventh-pass`: flow of commit `81ac1f4`,
-pending list of `cdbd1e6`, figures in `runs/signoff.csv`) gave:
+PASS at all five configurations, with the figures above. No uninterrupted
+`make signoff` from a clean checkout has passed at all five yet, so release
+1.0 has not been made and no `signoff run --release` has been run.
+
+The third clean build (record `eighth-pass`; figures in `runs/signoff.csv`)
+ran `make signoff` from a clone of commit `4303290` into an empty build
+folder. Two things were run again on that build, not from a clean start:
+the stream's sign-off, after its pending row, which nothing failed any
+more, was removed (`e7ed422`); and the tile's repair stage, the ECO'd tile
+and both tiles' sign-off runs, by the Makefile's own targets at `71585ff`,
+after the first tile run failed on one slew (0.3205 ns against 0.32 at
+SS) that the repair stage now mends with SLVT drivers.
 
 | Configuration | Verdict | Setup / hold | What is open |
 |---|---|---|---|
 | `attn_lane` | **SIGNOFF PASS**, 28 checks | +9.5 / +4.8 ps | nothing |
-| `attn_stream` | SIGNOFF OPEN | +18.6 / +3.8 ps | one input slew, `input1187/A` 0.3208 ns against 0.32 ns at SS (the pending row) |
-| `attn_tile` | SIGNOFF FAIL, 26 passed; failed: routing, clocks; open: levels (the stream's OPEN) | +28.1 / +5.4 ps | clock slew at TT 78.3 ps against 60 on 24 result-buffer leaves; port skew 67.7 ps against 50 at one result register; one M2 spacing that the router left beside lane 3 (the DRC deck passed) |
+| `attn_stream` | **SIGNOFF PASS**, 28 checks | +16.5 / +5.6 ps | nothing (worst slew 0.2875 ns at SS) |
 | `attn_lane_eco` | **SIGNOFF PASS**, 29 checks | +12.0 / +4.3 ps | nothing |
-| `attn_tile_eco` | SIGNOFF FAIL, 27 passed (frozen top among them); failed: routing, clocks; open: levels | +28.1 / +5.4 ps | the tile's misses, on the same top |
+| `attn_tile` | **SIGNOFF PASS**, 29 checks | +35.3 / +5.0 ps | nothing (clock slew 36.1 ps at TT, port skew 49.3 ps against 50) |
+| `attn_tile_eco` | **SIGNOFF PASS**, 30 checks (frozen top, levels, LVS, DRC among them) | +35.3 / +5.0 ps | nothing |
 
-Flat timing, the scan flush, the four-state check and the targets script
-were not run on that build. `signoff/pending` holds one row: the stream's
-input slew, after three moves of far input buffers on the routed stream
-that its router did not route (records `sixth-pass`, `seventh-pass`). CI
-(`.ci/run`, 16 checks) passed at `e3e5a7f` on the present machine, from a
-fresh clone with an empty home folder.
+Own checks on that build: the four-state check (1,447 cycles) and the scan
+flush (12 chains) pass; the targets script passes at the lane and the tile
+and misses the stream's starting utilization (53.3 % against 52 %, fixed
+by the locked outline); flat timing of the frozen tile fails by 2.2 ps of
+setup at the slow corner on one path, `scan_in[3]` into lane 1's scan
+chain, where the top's BUFx2 input buffer drives 21.5 fF to the lane's pin
+and the lane adds four hold buffers (record `eighth-pass`, section 2);
+flat timing of the ECO'd tile passes (setup +2.1 ps, hold +2.8 ps).
+
+`signoff/pending` is empty. CI (`.ci/run`, 16 checks) last passed at
+`e3e5a7f`, from a fresh clone with an empty home folder.
 
 The RTL is frozen at commit `263b195`. Later RTL changes need a reason from
 a sign-off report, a review finding or a failing test; the one since
@@ -113,8 +127,9 @@ clock trees on one insertion delay; the repair stage on the routed database
 input buffers moved to their pins); partition timing views whose input
 checks carry the constraints' on-chip variation; on stage-by-stage
 builds, the sign-off of the lane, the stream, the tile, the ECO'd lane and
-the ECO'd tile and flat timing of both tiles; on a clean build, the sign-off
-of the lane and the ECO'd lane; the hand-off views of every level, frozen and ECO'd (`make
+the ECO'd tile and flat timing of both tiles; on a clean build (the
+tiles' runs resumed after one repair-stage change), the sign-off of the
+lane, the stream, the ECO'd lane and the tile; the hand-off views of every level, frozen and ECO'd (`make
 handoff`); the sliding-window change as an
 RTL patch with its model, cases, bench runs and design review (`eco/`,
 specification section 8) and as a layout ECO that touches 318 of the
@@ -127,19 +142,12 @@ Open:
   it release 1.0, its `signoff run --release` runs and the tag. On the
   present machine the run takes about four hours (record `sixth-pass`,
   section 3).
-- The stream's input slew (pending): the input buffer of `dr3_data[227]`
-  stands 95 um from its pin, and the port's driver takes the whole wire.
-  Moving buffers on the routed stream fails in its router, which finds 598
-  violations on the stream's database read back where its own route ended
-  at 2 (record `seventh-pass`, section 2). The next step holds input
-  buffers near their pins before routing.
-- The tile of the clean build: clock slew in the result buffer's gated
-  banks, one port-register skew, and the router's one leftover M2 spacing
-  (record `seventh-pass`, section 4).
-- Flat timing leaves 0.5 ps on `scan_in[1]` into lane 0 (fifth pass): the
-  tile's sign-off reads that input 20 ps better, since a partition view's
+- Flat timing of the frozen tile: 2.2 ps of setup on `scan_in[3]` into
+  lane 1 (see above; 0.5 ps on `scan_in[1]` into lane 0 in the fifth pass).
+  The tile's sign-off reads such inputs better, since a partition view's
   check is written for an ideal edge at its pin, while the top's buffer
-  reaches the lane's pin with a 144 ps slew (record `fifth-pass`, section 6).
+  reaches the lane's pin with a slow edge. The input buffers that drive a
+  partition's pin want a larger cell.
 - The stream's starting utilization (53.3 % against 52 %), which the locked
   outline fixes (`scripts/check_targets.py` fails on it).
 - The ECO'd lane's stage has no content key: every `make` runs its 63
