@@ -168,6 +168,11 @@ The port skew passes by 0.7 ps at SS: the result register ``res_data[46]``
 is clocked 49.3 ps after the mean. ``runs/signoff-summary.txt`` was
 written by ``scripts/signoff_summary.py`` from these runs.
 
+``signoff run --release`` (own ``--out`` folders, not recorded) on the
+same build, at 05:40: ``attn_lane`` SIGNOFF PASS, 29 passed;
+``attn_lane_eco`` SIGNOFF PASS, 30 passed; ``attn_stream`` SIGNOFF PASS,
+29 passed. The tiles' release runs were not made for lack of time.
+
 3 What was not checked
 ======================
 

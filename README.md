@@ -83,7 +83,7 @@ runs in `build/signoff`) gives each level's verdict and the own checks.
 Stage-by-stage builds (records `third-pass` to `fifth-pass`) gave SIGNOFF
 PASS at all five configurations, with the figures above. No uninterrupted
 `make signoff` from a clean checkout has passed at all five yet, so release
-1.0 has not been made and no `signoff run --release` has been run.
+1.0 has not been made.
 
 The third clean build (record `eighth-pass`; figures in `runs/signoff.csv`)
 ran `make signoff` from a clone of commit `4303290` into an empty build
@@ -111,8 +111,12 @@ chain, where the top's BUFx2 input buffer drives 21.5 fF to the lane's pin
 and the lane adds four hold buffers (record `eighth-pass`, section 2);
 flat timing of the ECO'd tile passes (setup +2.1 ps, hold +2.8 ps).
 
-`signoff/pending` is empty. CI (`.ci/run`, 16 checks) last passed at
-`e3e5a7f`, from a fresh clone with an empty home folder.
+`signoff run --release` was run on that build at the lane, the stream and
+the ECO'd lane: SIGNOFF PASS at each (29, 29 and 30 checks). It was not
+run at the two tiles.
+
+`signoff/pending` is empty. CI (`.ci/run`, 16 checks) passed at `a33ddec`,
+from a fresh clone with an empty home folder.
 
 The RTL is frozen at commit `263b195`. Later RTL changes need a reason from
 a sign-off report, a review finding or a failing test; the one since
