@@ -77,6 +77,15 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 export PORT_BUFFER_HOLD       = 40
 export PORT_BUFFER_HOLD_REACH = 20
 
+# A partition pin that an input buffer drives from more than 40 um away
+# gets a buffer of its own at the pin after global placement
+# (flow/global_place_post.tcl), of the driving cell in the partitions'
+# constraints: their views check inputs without the slew of the top's
+# wire, and scan_in[3]'s BUFx2 gave lane 1's pin 188.7 ps over 21.5 fF
+# (run eighth-pass: flat timing -2.2 ps, the tile's sign-off +42.0 ps).
+export PORT_BUFFER_FEED      = 40
+export PORT_BUFFER_FEED_CELL = BUFx2_ASAP7_75t_R
+
 # ---------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------
