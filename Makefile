@@ -95,13 +95,13 @@ finish-lane finish-stream finish-tile: finish-%:
 # pins with only their own nets routed again (flow/eco_ports.tcl). The repaired
 # database, its final report and its GDS are the level's final results.
 # The stage is redone when the routed database, the scripts or the
-# level's PORT_BUFFER settings change in content.
+# level's PORT_BUFFER and ECO_ settings change in content.
 variant = $(BUILD)/flow/$(LEVEL_$(1))/results/asap7/$(LEVEL_$(1))/$(2)
 
 .PHONY: repair-lane repair-stream repair-tile
 repair-lane repair-stream repair-tile: repair-%: finish-%
 	key=$$({ cat $(call variant,$*,base)/6_final.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_ports.tcl flow/flavours.tcl; \
-	  grep -h '^export PORT_BUFFER' flow/$(LEVEL_$*)/config.mk || true; } | sha1sum | cut -c1-40); \
+	  grep -h -E '^export (PORT_BUFFER|ECO_)' flow/$(LEVEL_$*)/config.mk || true; } | sha1sum | cut -c1-40); \
 	if [ -f $(call variant,$*,repair)/6_final.gds ] && \
 	   [ "$$(cat $(call variant,$*,repair)/source.sha1 2>/dev/null)" = "$$key" ]; then \
 	  echo "repair-$*: up to date"; exit 0; \

@@ -206,6 +206,138 @@ puts "eco: [slew_swaps $slew_limit] drivers of slow nets swapped to L"
 if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] ne "NULL"} {
   puts "eco: [slew_swaps $slew_limit SL] drivers of slow nets swapped to SL"
 }
+# ---------------------------------------------------------------------
+# Port register skew
+# ---------------------------------------------------------------------
+# Sign-off holds every register on a port path within a bound of those
+# registers' mean clock arrival (the tile: 50 ps). On the ninth pass's
+# tile the branch below clkbuf_2_0_0_clk_regs (BUFx8, 35 fF, 64.7 ps of
+# slew at SS) reached u_result.out_status_reg 57.8 ps after the mean. A
+# level that sets ECO_PORT_SKEW_BOUND (ps) has each port register later
+# than the mean by more than that clocked earlier: the lowest buffer or
+# inverter on its clock path that is still of a slower flavour, and whose port
+# registers below it are all later than the mean, goes to the fastest
+# flavour that the level allows, one buffer a register a round. The swaps
+# keep footprints and wires; the setup and hold rounds below check the
+# paths through the registers that move.
+proc port_registers {} {
+  # Sign-off holds scan_en low in the func mode, where the check is made
+  # (the func constraints' case analysis); the flow's constraints leave
+  # it free, and its fan-out is every register.
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} { lappend inputs $port }
+  }
+  set pins [concat \
+    [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]]
+  set registers [dict create]
+  foreach pin $pins {
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [$inst isBlock]} continue
+    if {![regexp {^(S?DF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} continue
+    dict set registers $inst $clock
+  }
+  return $registers
+}
+
+# The cell that drives an instance's clock input, and its own clock
+# input: a clock gate's CLK, a buffer's or inverter's only input.
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set inst [$other getInst]
+      set input [$inst findITerm CLK]
+      if {$input eq "NULL"} {
+        set input ""
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal]} { set input $pin }
+        }
+      }
+      return [list $inst $input]
+    }
+  }
+  return ""
+}
+
+proc clock_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc port_skew_swaps {bound to} {
+  set registers [port_registers]
+  set arrival [dict create]
+  set sum 0.0
+  dict for {inst clock} $registers {
+    set time [clock_arrival $clock]
+    dict set arrival $inst $time
+    set sum [expr {$sum + $time}]
+  }
+  set count [dict size $registers]
+  if {$count == 0} { return [list 0 0 0 0.0] }
+  # arrivals in the libraries' time unit (ps), at the slow corner
+  set mean [expr {$sum / $count}]
+  # Each buffer on a port register's clock path, with the port registers
+  # below it
+  set below [dict create]
+  set paths [dict create]
+  dict for {inst clock} $registers {
+    set path {}
+    set pin $clock
+    for {set hop 0} {$hop < 64} {incr hop} {
+      set driver [clock_driver $pin]
+      if {$driver eq ""} break
+      lassign $driver cell input
+      if {[$cell isBlock] || $input eq ""} break
+      lappend path $cell
+      dict lappend below $cell $inst
+      set pin $input
+    }
+    dict set paths $inst $path
+  }
+  set late 0
+  set worst 0.0
+  set chosen [dict create]
+  dict for {inst time} $arrival {
+    set skew [expr {$time - $mean}]
+    set worst [expr {max($worst, abs($skew))}]
+    if {$skew <= $bound} continue
+    incr late
+    foreach cell [dict get $paths $inst] {
+      if {![regexp {^(BUF|INV|CKINV)} [[$cell getMaster] getName]] || [flavour $cell $to] eq ""} continue
+      set all_late 1
+      foreach other [dict get $below $cell] {
+        if {[dict get $arrival $other] <= $mean} { set all_late 0; break }
+      }
+      if {!$all_late} continue
+      dict set chosen $cell 1
+      break
+    }
+  }
+  set swaps 0
+  foreach cell [dict keys $chosen] {
+    incr swaps [swap_flavour $cell $to]
+  }
+  return [list $count $late $swaps $worst]
+}
+
+if {[info exists ::env(ECO_PORT_SKEW_BOUND)] && $::env(ECO_PORT_SKEW_BOUND) ne ""} {
+  set fastest [expr {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] ne "NULL" ? "SL" : "L"}]
+  for {set round 0} {$round < 6} {incr round} {
+    lassign [port_skew_swaps $::env(ECO_PORT_SKEW_BOUND) $fastest] count late swaps worst
+    puts [format "eco: port skew round %d, %d port registers, worst %.1f ps from the mean, %d over %s ps, %d clock buffers swapped to %s" \
+      $round $count $worst $late $::env(ECO_PORT_SKEW_BOUND) $swaps $fastest]
+    if {$swaps == 0} break
+  }
+}
+
 if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] ne "NULL"} {
   for {set round 0} {$round < 4} {incr round} {
     set swaps [setup_swaps SL $::env(ECO_SETUP_MARGIN) 15]

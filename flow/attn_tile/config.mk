@@ -130,6 +130,12 @@ endif
 export PORT_BUFFER_DISTANCE = 40
 export PORT_BUFFER_CELL     = BUFx6f_ASAP7_75t_L
 
+# The repair stage clocks earlier each port register that sign-off's
+# parasitics put more than 40 ps after the port registers' mean (limit
+# 50): on the ninth pass's tile u_result.out_status_reg stood 57.8 ps
+# after it, behind a slow branch of the top's tree (flow/eco.tcl).
+export ECO_PORT_SKEW_BOUND = 40
+
 # Routing cost 26 ps of setup on the res_ready fan-out and pushed 22 long
 # nets 12 % over the slew limit, so repair works to margins.
 export SETUP_SLACK_MARGIN = 20
