@@ -80,12 +80,23 @@ runs in `build/signoff`) gives each level's verdict and the own checks.
 
 ## Status
 
-Stage-by-stage builds (records `third-pass` to `fifth-pass`) gave SIGNOFF
-PASS at all five configurations, with the figures above. No uninterrupted
-`make signoff` from a clean checkout has passed at all five yet, so release
-1.0 has not been made.
+The fourth clean build (record `ninth-pass`; figures in `runs/signoff.csv`
+and `runs/signoff-summary.txt`) ran one uninterrupted `make signoff` from a
+clone of commit `f75b552` into an empty build folder: SIGNOFF PASS at
+`attn_lane` (28 checks, +9.5 / +4.8 ps), `attn_stream` (28, +16.5 / +5.6
+ps) and `attn_lane_eco` (29, +12.0 / +4.3 ps); SIGNOFF FAIL at `attn_tile`
+and `attn_tile_eco` on one check, port skew at SS (57.8 ps against 50 at
+`u_result.out_status_reg`; setup +22.8 ps, hold +4.7 ps, every other check
+passed). On that build flat timing passes for the frozen tile (+4.9 /
++1.8 ps) and the ECO'd tile (+8.8 / +1.8 ps), as do the four-state check
+and the scan flush; the targets script misses only the stream's starting
+utilization. `signoff run --release` passed at the lane and the stream
+(29 checks each). Release 1.0 is not made. The repair stage's port skew
+swaps (`260583d`) took the worst port register from 63.8 to 32.1 ps in a
+trial on that build's tile, by the stage's own timing; sign-off has not
+judged them yet.
 
-The third clean build (record `eighth-pass`; figures in `runs/signoff.csv`)
+The previous clean build (record `eighth-pass`; figures in `runs/signoff.csv`)
 ran `make signoff` from a clone of commit `4303290` into an empty build
 folder. Two things were run again on that build, not from a clean start:
 the stream's sign-off, after its pending row, which nothing failed any
