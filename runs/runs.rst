@@ -59,6 +59,11 @@ tile the partitions too. The following table gives the runs in order.
    eighth-pass               lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,050 um2
    eighth-pass               tile         sign-off        +35.3 ps   0           +5.0 ps      0          0           72,584 um2
    eighth-pass               tile (ECO)   sign-off        +35.3 ps   0           +5.0 ps      0          0           72,584 um2
+   ninth-pass                lane         sign-off        +9.5 ps    0           +4.8 ps      0          0           6,010 um2
+   ninth-pass                stream       sign-off        +16.5 ps   0           +5.6 ps      0          0           17,744 um2
+   ninth-pass                lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,050 um2
+   ninth-pass                tile         sign-off        +22.8 ps   0           +4.7 ps      0          0           72,600 um2
+   ninth-pass                tile (ECO)   sign-off        +21.0 ps   0           +4.7 ps      0          0           72,600 um2
    ========================  ===========  ==============  =========  ==========  ===========  =========  ==========  ===========
 
 The slack of ``lane-route`` and ``stream-route`` is that of their global
@@ -102,6 +107,12 @@ placement, split the tile's long clock leaves and kept router wires off the
 lanes' side edges: on a clean build the stream, the lane, the ECO'd lane
 and, after one more repair-stage change made on the same build, the tile
 signed off. Its design areas are the final report's ``Design area``.
+The ninth (``ninth-pass``) buffered the partition pins that input ports
+drive from afar at tile placement and ran ``make signoff`` once more from a
+clean checkout: the lane, the stream and the ECO'd lane signed off, both
+tiles failed on port skew alone (57.8 ps against 50), and flat timing of
+both tiles passed. The ECO'd tile's area is the frozen tile's, since its
+four lanes are views of the same outline.
 
 Each record gives the command lines that matter. A layout picture of a
 database is made with ``flow/picture.py`` from the level's final database:

@@ -157,12 +157,9 @@ Open:
   it release 1.0, its `signoff run --release` runs and the tag. On the
   present machine the run takes about four hours (record `sixth-pass`,
   section 3).
-- Flat timing of the frozen tile: 2.2 ps of setup on `scan_in[3]` into
-  lane 1 (see above; 0.5 ps on `scan_in[1]` into lane 0 in the fifth pass).
-  The tile's sign-off reads such inputs better, since a partition view's
-  check is written for an ideal edge at its pin, while the top's buffer
-  reaches the lane's pin with a slow edge. The input buffers that drive a
-  partition's pin want a larger cell.
+- Port skew at the tiles: 57.8 ps against 50 on the ninth pass's clean
+  build (`u_result.out_status_reg`); the repair stage's port skew swaps of
+  `260583d` have not been judged by sign-off.
 - The stream's starting utilization (53.3 % against 52 %), which the locked
   outline fixes (`scripts/check_targets.py` fails on it).
 - The ECO'd lane's stage has no content key: every `make` runs its 63
