@@ -41,7 +41,14 @@ by what the derates cost the input's worst path inside the level, up to
 is a single figure, written for an ideal edge at the pin, so an input that
 the chip drives with a slow transition reads better in the view than
 flat timing finds it: the tile's sign-off read one lane input 20 ps better
-than flat timing, which reaches that pin with a 144 ps slew.
+than flat timing, which reaches that pin with a 144 ps slew. For this
+reason the tile's placement gives every partition pin that an input port
+drives through buffers from more than 40 um away a buffer of the
+partitions' driving cell (BUFx2) at the pin, so that the pin sees a sharp
+edge (18 to 26 ps at the lanes' scan pins in the placement trial of run
+``ninth-pass``, section 1). A chip that drives the tile's inputs
+should likewise drive the tile's pins no more weakly than the driving cell
+that the tile's constraints assume, a BUFx2 at each input.
 
 2 Placement in the chip
 =======================
