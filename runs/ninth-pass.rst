@@ -82,8 +82,9 @@ was started from ``f75b552`` at 06:43.
 
 ``make signoff`` from a clone of commit ``f75b552`` into an empty build
 folder, started at 06:43 on the present machine (15 cores) and left to
-end as started; it ended by 11:50. The lane's global route database is
-bit for bit the eighth pass's; both partitions' detailed routes took the
+end as started; it ended at 10:50 (this record first gave 11:50 by
+mistake; the build folder's last files are of 10:50). The lane's global
+route database is bit for bit the eighth pass's; both partitions' detailed routes took the
 eighth pass's iterations. The tile gave 8 pins a buffer at placement,
 global route 0 overflow (setup +3.7 ps after its repair, as in the
 trial), detailed route 0 violations.

@@ -64,6 +64,11 @@ tile the partitions too. The following table gives the runs in order.
    ninth-pass                lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,050 um2
    ninth-pass                tile         sign-off        +22.8 ps   0           +4.7 ps      0          0           72,600 um2
    ninth-pass                tile (ECO)   sign-off        +21.0 ps   0           +4.7 ps      0          0           72,600 um2
+   tenth-pass                lane         sign-off        +9.5 ps    0           +4.8 ps      0          0           6,010 um2
+   tenth-pass                stream       sign-off        +16.5 ps   0           +5.6 ps      0          0           17,744 um2
+   tenth-pass                lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,050 um2
+   tenth-pass                tile         sign-off        +21.2 ps   0           +5.0 ps      0          0           72,600 um2
+   tenth-pass                tile (ECO)   sign-off        +21.4 ps   0           +5.0 ps      0          0           72,600 um2
    ========================  ===========  ==============  =========  ==========  ===========  =========  ==========  ===========
 
 The slack of ``lane-route`` and ``stream-route`` is that of their global
@@ -113,6 +118,11 @@ clean checkout: the lane, the stream and the ECO'd lane signed off, both
 tiles failed on port skew alone (57.8 ps against 50), and flat timing of
 both tiles passed. The ECO'd tile's area is the frozen tile's, since its
 four lanes are views of the same outline.
+The tenth (``tenth-pass``) added the repair stage's port skew swaps and
+ran ``make signoff`` from a clean checkout of ``84d4efc``: all five
+configurations signed off, with flat timing of both tiles, the four-state
+check and the scan flush passing on the same build, and ``signoff run
+--release`` passing at each configuration. It is release 1.0.
 
 Each record gives the command lines that matter. A layout picture of a
 database is made with ``flow/picture.py`` from the level's final database:

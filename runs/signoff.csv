@@ -52,10 +52,10 @@ attn_tile,core_area_um2,95070.2
 attn_tile,die_area_um2,95368.6
 attn_tile,excepted_endpoints,0
 attn_tile,exceptions,2
-attn_tile,hold_slack_ns,0.004695
+attn_tile,hold_slack_ns,0.005007
 attn_tile,period_ns,1
-attn_tile,power_mw,276.922
-attn_tile,setup_slack_ns,0.022764
+attn_tile,power_mw,276.947
+attn_tile,setup_slack_ns,0.021238
 attn_tile,synth_cells,12951
 attn_tile,timed_endpoints,26716
 attn_tile,wire_length_um,246620
@@ -66,10 +66,10 @@ attn_tile_eco,core_area_um2,95070.2
 attn_tile_eco,die_area_um2,95368.6
 attn_tile_eco,excepted_endpoints,0
 attn_tile_eco,exceptions,2
-attn_tile_eco,hold_slack_ns,0.004695
+attn_tile_eco,hold_slack_ns,0.004979
 attn_tile_eco,period_ns,1
-attn_tile_eco,power_mw,277.014
-attn_tile_eco,setup_slack_ns,0.02096
+attn_tile_eco,power_mw,277.039
+attn_tile_eco,setup_slack_ns,0.021374
 attn_tile_eco,synth_cells,12951
 attn_tile_eco,timed_endpoints,26716
 attn_tile_eco,wire_length_um,246620
