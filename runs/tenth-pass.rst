@@ -70,12 +70,12 @@ func mode, limit 50 ps):
 
    corner   ninth-pass (no swaps)                       tenth-pass
    SS       57.8 ps, u_result.out_status_reg, 3 over    28.6 ps, u_result.out_status_reg, 0 over
-   TT       not read                                    32.5 ps, the same register
-   FF       not read                                    36.0 ps, the same register
+   TT       49.8 ps, the same register, 0 over          32.5 ps, the same register
+   FF       46.0 ps, the same register, 0 over          36.0 ps, the same register
 
-The swaps work on the slow corner's timing. At FF the same register now
-stands 36.0 ps after the mean: within the limit, but the margin left is
-14 ps, against 21 ps at SS. Setup at the tile moved from +22.8 to
+The swaps work on the slow corner's timing; they gain 29.2 ps at SS,
+17.3 ps at TT and 10.0 ps at FF, so FF is now the worst corner, with
+14 ps left against 21 ps at SS. Setup at the tile moved from +22.8 to
 +21.2 ps and hold from +4.70 to +5.01 ps.
 
 Own checks on this build (``build/signoff/own``):
@@ -121,7 +121,7 @@ in each folder).
 
 - The DRC deck ran on the windows that sign-off draws (tile 198 of 986,
   lane 36 of 112, stream 65 of 323), not on the whole die.
-- Port skew at FF is not a target of the repair stage; it passes by
-  14 ps.
+- Port skew at FF and TT is not a target of the repair stage; FF passes
+  by 14 ps.
 - The hand-off views were written and listed, not read back into another
   tool on this build.
