@@ -271,6 +271,12 @@ pitches, and with the lane's offset its east row ends lay 4.6 um from a
 strap. Its pattern is centred instead, so that no row end lies more than
 2.4 um from a strap pair.
 
+Below the page buffers, the stream's rows end 1.3 um short of the macros,
+against 1.0 um elsewhere. With 1.0 um the last row's VSS rail lay 1.05 um
+below the macros, where the grid set no stack from M2 to M5, and it was
+fed along M2 from the pin channels, up to 45 um away (0.557 % in run
+``eleventh-pass``).
+
 In the second pass the stream's worst points were clock buffers of 12
 drives among the tree's delay buffers and leaves (0.61 % on VDD, 0.58 % on
 VSS, run ``stream-closure``): a cluster of them shares the stack of its
