@@ -85,6 +85,30 @@ The following table compares the stream's figures with the tenth pass.
    Verdict                    SIGNOFF PASS     SIGNOFF FAIL
    =========================  ===============  ===============
 
+The build went on past the stream. Verdicts (``build/signoff``; the runs'
+``--record`` rows stayed in the clone and are not committed, since
+``runs/signoff.csv`` keeps the release's figures):
+
+::
+
+   configuration    verdict                                     setup / hold
+   attn_lane        SIGNOFF PASS, 28 checks                     +9.47 / +4.80 ps
+   attn_stream      SIGNOFF FAIL, 26 passed, ir and clocks      +21.6 / +5.28 ps
+   attn_lane_eco    SIGNOFF PASS, 29 checks                     +12.0 / +4.30 ps
+   attn_tile        SIGNOFF FAIL, 28 passed, levels (stream)    +16.2 / +5.55 ps
+   attn_tile_eco    not ended: the session stopped at about 23:10 UTC,
+                    during its sign-off run, and the machine was replaced
+
+At the tile, port skew read 40.8 ps at SS, 32.2 ps at TT and 28.9 ps at
+FF, and the drop 2.43 % on VDD at ``u_stream`` and 1.54 % on VSS; with the
+stream's own 0.37 % on VDD the two add to 2.80 % (limit 3).
+
+The project's own checks (``make signoff-own``: four-state check, scan
+flush, targets, flat timing, clock report) did not run on this build, since
+``make signoff`` starts them after the last configuration. The targets
+script was run by hand with ``--stage final`` on the stream and the tile:
+both PASS.
+
 3 Causes
 ========
 
@@ -98,7 +122,10 @@ reach past the 1.0 um halo of the macro grid, which is the likely reason.
 That rail is therefore fed along M1 and M2 from the pin channels between
 the macro pairs, up to 45 um away. The tenth pass's placement put 30 cells
 in that row and read 0.55 mV at that spot; this one put 74 there (97 in
-the row below) and read 3.9 mV.
+the row below) and read 3.9 mV. The picture of the routed stream
+(``stream-eleventh.png``, ``flow/picture.py attn_stream`` on this build's
+final database) shows the logic packed against the macros' lower edge from
+key 1 to value 3, with the south-west quarter nearly empty.
 
 Clock slew. A slice copy's gated bank (``u_issue.g_copy[0].u_copy``) had
 one leaf buffer, a BUFx12 at (116.2, 6.2) um, driving eleven flops over 59
@@ -158,12 +185,22 @@ trials. Whether the split leaves caused that was not checked. In sign-off's term
 +5 ps and +9 ps. The settings of trial 2 were kept. The port skew swaps
 act on the routed database and could not be tried before routing.
 
+OpenROAD's own drop analysis (``analyze_power_grid -net VSS -corner
+slow`` on the global-route database, the flow's default activity, the
+partition's M6 straps as sources) stands in for sign-off's before
+routing. It read the build's stream at 0.57 %, at the same rail and
+cells as sign-off (``_22884_`` at (51.9, 81.27) um, 3.98 mV), and trial 2
+at 0.46 % (3.22 mV at (149.5, 80.73) um, in element 7 of the normalizer
+below a value macro), and at most 0.47 mV in the rows under the key
+macros where the build read 3.98 mV. At
+that new spot the analysis read 2.1 mV on the build's stream, where
+sign-off read 1.3 mV, so the analysis is not an exact stand-in.
+
 5 What was not checked
 ======================
 
 - The fixes were tried through global route only. Their effect on the
   routed stream's drop, clock slew and port skew rests on the next clean
   build.
-- The remaining sign-off runs of this build (tile, ECO'd lane, ECO'd
-  tile) and the own checks are given as far as they ran before the
-  records were written.
+- The ECO'd tile's sign-off and the own checks of this build did not end
+  (section 2), and the stream was not signed off with the fixes.

@@ -69,6 +69,10 @@ tile the partitions too. The following table gives the runs in order.
    tenth-pass                lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,050 um2
    tenth-pass                tile         sign-off        +21.2 ps   0           +5.0 ps      0          0           72,600 um2
    tenth-pass                tile (ECO)   sign-off        +21.4 ps   0           +5.0 ps      0          0           72,600 um2
+   eleventh-pass             lane         sign-off        +9.5 ps    0           +4.8 ps      0          0           6,010 um2
+   eleventh-pass             stream       sign-off        +21.6 ps   0           +5.3 ps      0          0           17,356 um2
+   eleventh-pass             lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,050 um2
+   eleventh-pass             tile         sign-off        +16.2 ps   0           +5.5 ps      0          0           72,587 um2
    ========================  ===========  ==============  =========  ==========  ===========  =========  ==========  ===========
 
 The slack of ``lane-route`` and ``stream-route`` is that of their global
@@ -123,6 +127,12 @@ ran ``make signoff`` from a clean checkout of ``84d4efc``: all five
 configurations signed off, with flat timing of both tiles, the four-state
 check and the scan flush passing on the same build, and ``signoff run
 --release`` passing at each configuration. It is release 1.0.
+The eleventh (``eleventh-pass``) synthesized the stream with the xp5 and
+xp67 gates, so that its starting utilization met 52 % (51.8 %), and ran
+``make signoff`` from a clean checkout of ``193d3bb``: the lane and the
+ECO'd lane signed off as before, the stream failed on static IR drop,
+clock slew and port skew, and the tile failed on its levels check alone,
+which reads the stream's verdict.
 
 Each record gives the command lines that matter. A layout picture of a
 database is made with ``flow/picture.py`` from the level's final database:
