@@ -33,19 +33,6 @@ export FLOW_HOME
 # one.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# The stream partition may use the xp5 and xp67 gates, whose footprints
-# are smaller than those of the x1 and x2 gates that the platform's list
-# leaves (XNOR2xp5 0.131 um2 against 0.160 for XNOR2x2, OAI21xp5 0.073
-# against 0.117 for OAI21x1). Its outline was locked at the RTL freeze,
-# and with the platform's list its synthesized cells and macros fill
-# 53.3 % of its core against the 52 % that the specification starts it
-# at; with these gates they fill 51.8 %. The weakest gates (xp33, xp25
-# and xp2) and the HB delay cells stay barred, so that drive, pin access
-# and hold repair stay as in the lane and the tile.
-DONT_USE_lane   = $(DONT_USE)
-DONT_USE_stream = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* HB*xp67_ASAP7* SDF* ICG* DFFHQx4*
-DONT_USE_tile   = $(DONT_USE)
-
 LEVEL_lane   = attn_lane
 LEVEL_stream = attn_stream
 LEVEL_tile   = attn_tile
@@ -53,7 +40,7 @@ LEVEL_tile   = attn_tile
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL_$(1))/config.mk \
   WORK_HOME=$(BUILD)/flow/$(LEVEL_$(1)) \
-  NUM_CORES=$(NUM_CORES_$(1)) DONT_USE_CELLS='$(DONT_USE_$(1))'
+  NUM_CORES=$(NUM_CORES_$(1)) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: synth floorplan place cts grt route finish check-floorplan
 synth:           synth-lane synth-stream synth-tile

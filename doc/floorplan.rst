@@ -72,7 +72,7 @@ following table gives the figures of the frozen netlists.
    Level            Cell area    Macro area   Core         Start
    ===============  ===========  ===========  ===========  ==========
    ``attn_lane``    4,219 um2    936 um2      9,507 um2    54.2 %
-   ``attn_stream``  4,486 um2    11,236 um2   30,366 um2   51.8 %
+   ``attn_stream``  4,952 um2    11,236 um2   30,366 um2   53.3 %
    ===============  ===========  ===========  ===========  ==========
 
 Each partition is sized by its height, on a grid of 8.64 um in a lane, which
@@ -81,17 +81,9 @@ stream, which keeps its macro rows on the M4 tracks, while the pins hold the
 width. One step changes the starting utilization by 3.0 points in a lane and
 0.68 points in the stream, so the targets check accepts half of that around
 the specification's start, 1.51 points in a lane and 0.34 points in the
-stream.
-
-The stream's outline was sized before the last RTL changes and was
-locked with the RTL at the freeze. Synthesized with the platform's cell
-list, the frozen stream started at 53.3 % (4,952 um2 of cells), 1.3
-points over. The stream is therefore synthesized and repaired with the
-xp5 and xp67 logic gates as well, whose footprints are smaller than
-those of the x1 and x2 gates (XNOR2xp5 0.131 um2 against 0.160 um2 for
-XNOR2x2), which gives the 51.8 % of the table. The xp33, xp25 and xp2
-gates and the HB delay cells stay barred, as in the lane and the tile,
-for their weak drive and their pin access.
+stream. The stream's outline was sized before the last RTL changes and was
+locked with the RTL at the freeze, so its start of 53.3 % misses 52 % by
+1.3 points. A height of 170.64 um would meet it, against the locked outline.
 
 Scan replacement adds 0.073 um2 to each flop (``SDFHx1`` against
 ``DFFHQNx1``), which is about 4 points in a lane and 2 points in the stream.
@@ -270,12 +262,6 @@ stream's core is 183.17 um wide, which is not a whole number of 5.4 um
 pitches, and with the lane's offset its east row ends lay 4.6 um from a
 strap. Its pattern is centred instead, so that no row end lies more than
 2.4 um from a strap pair.
-
-Below the page buffers, the stream's rows end 1.3 um short of the macros,
-against 1.0 um elsewhere. With 1.0 um the last row's VSS rail lay 1.05 um
-below the macros, where the grid set no stack from M2 to M5, and it was
-fed along M2 from the pin channels, up to 45 um away (0.557 % in run
-``eleventh-pass``).
 
 In the second pass the stream's worst points were clock buffers of 12
 drives among the tree's delay buffers and leaves (0.61 % on VDD, 0.58 % on

@@ -28,33 +28,12 @@ export CORE_AREA          = $(call inset,$(DIE_AREA))
 export PDN_TCL            = $(FLOW_DIR)/pdn_partition.tcl
 export MAX_ROUTING_LAYER  = M6
 export UTILIZATION_TARGET = 52
-
-# Rows end 1.3 um below a macro, one row lower than elsewhere. With
-# 1.0 um the last row's VSS rail, 1.05 um below the macros, had no via
-# stack to the M5 straps and was fed along M1 and M2 from the pin
-# channels, up to 45 um away, and 74 cells in that row read a drop of
-# 0.557 % (limit 0.5, run eleventh-pass).
-export MACRO_ROWS_HALO_Y  = 1.3
 export SCAN_CHAINS        = 2
 
 # ---------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------
 export CTS_INSERTION_DELAY = $(PLAN_INSERTION_DELAY)
-
-# The builder drove eleven flops of a slice copy's gated bank from one
-# BUFx12 over 59 um of the south edge, where the copy's port registers
-# stand by their pins, and two of them read 70.5 ps at the typical corner
-# (limit 60, run eleventh-pass). As at the tile, leaves are mended to
-# 50 ps and every buffer-driven leaf net longer than 40 um is split.
-export CTS_CLOCK_SLEW_BOUND = 50
-export CTS_CLOCK_SPAN_BOUND = 40
-
-# The tree's hold repair runs twice, as at the tile. In trials of the
-# split leaves, the scan registers of the slice copies ended global
-# route at -10.2 ps of hold in the flow's view with one pass and -5.7 ps
-# with two (run eleventh-pass).
-export CTS_HOLD_SECOND_PASS = 1
 
 # ---------------------------------------------------------------------
 # Placement
@@ -97,17 +76,3 @@ export SLEW_MARGIN        = 20
 # port's driver sees at most that wire.
 export PORT_BUFFER_HOLD       = 60
 export PORT_BUFFER_HOLD_REACH = 40
-
-# ---------------------------------------------------------------------
-# Port register skew (repair stage, flow/eco.tcl)
-# ---------------------------------------------------------------------
-# Sign-off read page_num_q[2]_reg 50.4 ps after the port registers' mean
-# at the slow corner (limit 50, run eleventh-pass), at the east edge
-# behind a BUFx8 branch that spans 65 x 89 um; the stream had passed by
-# 5.8 ps in the passes before. As at the tile, the repair stage clocks
-# earlier each port register more than 40 ps after the mean, by swapping
-# clock buffers on its path to SLVT, which the repair stage may use here.
-export ECO_PORT_SKEW_BOUND = 40
-ifneq ($(filter repair,$(FLOW_VARIANT)),)
-export ASAP7_USE_VT = LVT RVT SLVT
-endif
