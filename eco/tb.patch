@@ -5,10 +5,10 @@
 
 --- a/tests/tb/run.sh
 +++ b/tests/tb/run.sh
-@@ -27,6 +27,13 @@
-   "+case=config +lat=200 +rand_ready=1 +seed=3 +res_stall=200,200"
+@@ -28,6 +28,13 @@
    "+case=errors +lat=100 +rand_ready=1 +seed=7 +res_stall=300,0,300"
    "+case=drop +lat=200 +rand_ready=1 +kvgap=1 +seed=5"
+   "+case=reset_ports"
 +  "+case=window_none +lat=200"
 +  "+case=window_one +lat=200"
 +  "+case=window_edges +lat=200"

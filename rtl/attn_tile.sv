@@ -45,7 +45,9 @@ module attn_tile
   // ===================================================================
 
   // rst_tile_n also feeds every partition, which registers it once more,
-  // so the whole tile leaves reset in the same cycle.
+  // so the whole tile leaves reset in the same cycle. It also clears the
+  // registers of cmd_ready, req_valid and res_valid, so that these are
+  // low from the first cycle in which rst_top_n is low.
   logic         rst_tile_n;
   logic         rst_top_n;
   logic         kv_valid_q;
@@ -111,6 +113,7 @@ module attn_tile
   tile_cmd_link u_cmd_link (
     .clk        (clk),
     .rst_n      (rst_top_n),
+    .port_clear_n (rst_tile_n),
     .cmd_valid  (cmd_valid),
     .cmd_first  (cmd_first),
     .cmd_last   (cmd_last),
@@ -232,6 +235,7 @@ module attn_tile
   tile_fetch u_fetch (
     .clk                   (clk),
     .rst_n                 (rst_top_n),
+    .port_clear_n          (rst_tile_n),
     .push                  (fetch_push),
     .push_tag              (fetch_tag),
     .push_tile             (fetch_tile),
@@ -253,6 +257,7 @@ module attn_tile
   tile_result u_result (
     .clk            (clk),
     .rst_n          (rst_top_n),
+    .port_clear_n   (rst_tile_n),
     .scan_en        (scan_en),
     .nr_valid       (nr_valid),
     .nr_data        (nr_data),

@@ -6,6 +6,9 @@
 module tile_cmd_link (
   input  logic        clk,
   input  logic        rst_n,
+  // rst_n one cycle early: clears cmd_ready so that it is low in the
+  // first cycle of the registered reset
+  input  logic        port_clear_n,
 
   input  logic        cmd_valid,
   input  logic        cmd_first,
@@ -75,14 +78,16 @@ module tile_cmd_link (
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
 
   // cmd_ready rises only with the buffer empty, because two more beats can
-  // arrive before the router sees it fall again.
+  // arrive before the router sees it fall again. It falls a cycle before
+  // rst_n, so that no beat transfers at the edge at which the logic
+  // behind the port resets.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
       cmd_ready  <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      cmd_ready  <= skid_count_next == 2'd0;
+      cmd_ready  <= port_clear_n && skid_count_next == 2'd0;
     end
   end
 

@@ -8,6 +8,9 @@ module tile_fetch
 (
   input  logic                clk,
   input  logic                rst_n,
+  // rst_n one cycle early: clears req_valid so that it is low in the
+  // first cycle of the registered reset
+  input  logic                port_clear_n,
 
   // descriptors with L >= 1
   input  logic                push,
@@ -259,13 +262,15 @@ module tile_fetch
   logic [7:0]          req_tile;
   logic [HANDLE_W-1:0] req_handle;
 
-  // req_ready loads the request register directly
+  // req_ready loads the request register directly. req_valid falls a
+  // cycle before rst_n, so that no request transfers at the edge at which
+  // the logic behind the port resets.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid     <= 1'b0;
       pc_page_valid <= 1'b0;
     end else begin
-      req_valid     <= issue || (req_valid && !req_ready);
+      req_valid     <= port_clear_n && (issue || (req_valid && !req_ready));
       pc_page_valid <= issue;
     end
   end

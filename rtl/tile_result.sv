@@ -8,6 +8,9 @@ module tile_result
 (
   input  logic             clk,
   input  logic             rst_n,
+  // rst_n one cycle early: clears res_valid so that it is low in the
+  // first cycle of the registered reset
+  input  logic             port_clear_n,
   input  logic             scan_en,
 
   // normalizer
@@ -175,9 +178,11 @@ module tile_result
       out_status <= 1'b0;
       tx_beat    <= 7'd0;
     end else begin
-      if (load) begin
-        res_valid  <= avail;
-        out_status <= avail && head_status;
+      // res_valid falls a cycle before rst_n, so that no beat transfers
+      // at the edge at which the logic behind the port resets
+      if (load || !port_clear_n) begin
+        res_valid  <= port_clear_n && avail;
+        out_status <= port_clear_n && avail && head_status;
       end
       if (send) begin
         res_last <= tx_final;

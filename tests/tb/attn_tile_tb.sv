@@ -100,6 +100,7 @@ module attn_tile_tb;
   event         tick;
   longint       cycle          = 0;
   bit           armed          = 1'b0;
+  bit           directed       = 1'b0;
   logic [2:0]   rst_hist       = 3'b111;
   int           errors         = 0;
   bit           finishing      = 1'b0;
@@ -317,13 +318,14 @@ module attn_tile_tb;
     return $sformatf("result beat %0d (response %0d beat %0d, %s)", index, response, beat, where);
   endfunction
 
-  // The tile registers rst_n twice before its output registers, so an
-  // output must be low from the third edge that samples rst_n low.
+  // Counting the first cycle with rst_n low as cycle 0, the registered
+  // reset is active from cycle 2, so cmd_ready, req_valid and res_valid
+  // must be low from cycle 2 (interface, section 7).
   task automatic check_outputs();
     bit in_reset;
     bit settled;
 
-    in_reset = !rst_hist[2];
+    in_reset = !rst_hist[1];
     settled  = rst_hist == 3'b111;
     if (in_reset && cmd_ready)
       fail("cmd_ready is high during reset");
@@ -528,7 +530,7 @@ module attn_tile_tb;
   always @(negedge clk) begin
     cycle++;
     rst_hist = {rst_hist[1:0], rst_n};
-    if (!armed && !rst_hist[2])
+    if (!armed && !rst_hist[2] && !directed)
       armed = 1'b1;
     if (armed) begin
       check_outputs();
@@ -701,12 +703,198 @@ module attn_tile_tb;
     finish_run();
   endtask
 
+  // =================================================================
+  // Directed run reset_ports: ports on entry to a reset
+  // =================================================================
+  // The run drives the ports itself, with the scoreboard off. Each of its
+  // three parts asserts rst_n with a transfer on offer at one port: a
+  // command beat in every cycle, a result beat held on res_ready, and a
+  // fetch request held on req_ready. Counting the first cycle with rst_n
+  // low as cycle 0, cmd_ready, req_valid and res_valid must be low from
+  // cycle 2 to the release, and no beat may transfer at any port from
+  // cycle 2, since a beat that transfers then completes at the edge at
+  // which the logic behind the port resets. The router's ready is held
+  // low in cycles 0 and 1 and raised from cycle 2, so that a beat still
+  // offered in cycle 2 transfers. After the release, counting the first
+  // cycle with rst_n high as cycle 0, cmd_ready must be low up to cycle 2
+  // and high in cycle 3, and nothing from before the reset may follow.
+
+  localparam int PORT_RESET_LOW  = 6;
+  localparam int PORT_AFTER      = 64;
+  localparam int PORT_WAIT_LIMIT = 2000;
+
+  // one cycle of the run: inputs for the coming edge are set by the
+  // caller after the tick, and the transfers are those that edge makes
+  task automatic port_cycle_check(input string part, input int since_fall, input bit in_reset);
+    if (in_reset && since_fall >= 2) begin
+      if (cmd_ready)
+        fail($sformatf("%s: cmd_ready is high in cycle %0d of the reset", part, since_fall));
+      if (req_valid)
+        fail($sformatf("%s: req_valid is high in cycle %0d of the reset", part, since_fall));
+      if (res_valid)
+        fail($sformatf("%s: res_valid is high in cycle %0d of the reset", part, since_fall));
+      if (cmd_valid && cmd_ready)
+        fail($sformatf("%s: a command beat transfers in cycle %0d of the reset", part, since_fall));
+      if (req_valid && req_ready)
+        fail($sformatf("%s: a fetch request transfers in cycle %0d of the reset", part, since_fall));
+      if (res_valid && res_ready)
+        fail($sformatf("%s: a result beat transfers in cycle %0d of the reset", part, since_fall));
+    end
+  endtask
+
+  // Reset with the port's ready low in cycles 0 and 1 and high from
+  // cycle 2, then the release and the checks after it.
+  task automatic port_reset(input string part);
+    // cycles 0 to PORT_RESET_LOW - 1 with rst_n low
+    for (int c = 0; c < PORT_RESET_LOW; c++) begin
+      rst_n     = 1'b0;
+      req_ready = c >= 2;
+      res_ready = c >= 2;
+      port_cycle_check(part, c, 1'b1);
+      @(tick);
+    end
+    resets++;
+
+    // release: cycle 0 is the first with rst_n high
+    rst_n = 1'b1;
+    for (int c = 0; c < PORT_AFTER; c++) begin
+      if (c < 2)
+        port_cycle_check(part, PORT_RESET_LOW + c, 1'b1);
+      if (c <= 2 && cmd_ready)
+        fail($sformatf("%s: cmd_ready is high in cycle %0d after the release (expected from cycle 3)", part, c));
+      if (c == 3 && !cmd_ready)
+        fail($sformatf("%s: cmd_ready is low in cycle 3 after the release", part));
+      if (req_valid)
+        fail($sformatf("%s: a fetch request from before the reset in cycle %0d after the release", part, c));
+      if (res_valid)
+        fail($sformatf("%s: a result beat from before the reset in cycle %0d after the release", part, c));
+      if (c == 4)
+        cmd_valid = 1'b0;
+      if (cmd_valid && cmd_ready)
+        cmd_sent++;
+      @(tick);
+    end
+    cmd_valid = 1'b0;
+  endtask
+
+  // a command beat that is held until the tile takes it
+  task automatic port_send(input logic first, input logic last, input logic [63:0] data);
+    int waited;
+    cmd_valid = 1'b1;
+    cmd_first = first;
+    cmd_last  = last;
+    cmd_data  = data;
+    waited    = 0;
+    while (!cmd_ready) begin
+      @(tick);
+      if (++waited > PORT_WAIT_LIMIT) begin
+        fatal("reset_ports: cmd_ready stays low");
+        return;
+      end
+    end
+    cmd_sent++;
+    @(tick);
+    cmd_valid = 1'b0;
+  endtask
+
+  task automatic port_settle();
+    int waited;
+    cmd_valid = 1'b0;
+    req_ready = 1'b1;
+    res_ready = 1'b1;
+    waited    = 0;
+    while (!cmd_ready || req_valid || res_valid) begin
+      @(tick);
+      if (++waited > PORT_WAIT_LIMIT) begin
+        fatal("reset_ports: the tile does not become idle");
+        return;
+      end
+    end
+    repeat (8) @(tick);
+  endtask
+
+  task automatic run_reset_ports();
+    logic [63:0] clear_word;
+    logic [63:0] status_word;
+    logic [63:0] descriptor_word;
+    int          waited;
+
+    directed        = 1'b1;
+    clear_word      = (64'h1 << 60) | (64'h01 << 52);
+    status_word     = (64'h2 << 60) | (64'h5a << 52);
+    // tag 0x5b, L 64, no window, handle 0x00123
+    descriptor_word = (64'h3 << 60) | (64'h5b << 52) | (64'd64 << 36) | 64'h00123;
+    $display("BENCH INFO case reset_ports: ports on entry to a reset, %0d cycles low", PORT_RESET_LOW);
+
+    rst_n = 1'b0;
+    repeat (FIRST_RESET) @(tick);
+    rst_n = 1'b1;
+    port_settle();
+
+    // 1: CLEAR beats offered in every cycle, from before the reset
+    cmd_valid = 1'b1;
+    cmd_first = 1'b1;
+    cmd_last  = 1'b1;
+    cmd_data  = clear_word;
+    for (int c = 0; c < 8; c++) begin
+      if (cmd_valid && cmd_ready)
+        cmd_sent++;
+      @(tick);
+    end
+    port_reset("command beat in every cycle");
+    port_settle();
+
+    // 2: a status response held on res_ready
+    res_ready = 1'b0;
+    port_send(1'b1, 1'b1, status_word);
+    waited = 0;
+    while (!res_valid) begin
+      @(tick);
+      if (++waited > PORT_WAIT_LIMIT) begin
+        fatal("reset_ports: no status response");
+        return;
+      end
+    end
+    repeat (4) @(tick);
+    if (!res_valid)
+      fail("reset_ports: res_valid fell while res_ready was low");
+    port_reset("result beat held on res_ready");
+    port_settle();
+
+    // 3: a fetch request held on req_ready
+    req_ready = 1'b0;
+    port_send(1'b1, 1'b0, descriptor_word);
+    for (int i = 1; i < 66; i++)
+      port_send(1'b0, i == 65, 64'(i));
+    waited = 0;
+    while (!req_valid) begin
+      @(tick);
+      if (++waited > PORT_WAIT_LIMIT) begin
+        fatal("reset_ports: no fetch request");
+        return;
+      end
+    end
+    repeat (4) @(tick);
+    if (!req_valid)
+      fail("reset_ports: req_valid fell while req_ready was low");
+    port_reset("fetch request held on req_ready");
+    port_settle();
+
+    finish_run();
+  endtask
+
   initial begin
     read_settings();
-    if (!finishing)
-      load_case();
-    if (!finishing)
-      run_case();
+    if (case_name == "reset_ports") begin
+      if (!finishing)
+        run_reset_ports();
+    end
+    else begin
+      if (!finishing)
+        load_case();
+      if (!finishing)
+        run_case();
+    end
   end
 
 endmodule

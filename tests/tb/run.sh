@@ -27,6 +27,7 @@ RUNS=(
   "+case=config +lat=200 +rand_ready=1 +seed=3 +res_stall=200,200"
   "+case=errors +lat=100 +rand_ready=1 +seed=7 +res_stall=300,0,300"
   "+case=drop +lat=200 +rand_ready=1 +kvgap=1 +seed=5"
+  "+case=reset_ports"
 )
 
 # ---------------------------------------------------------------------
