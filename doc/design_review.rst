@@ -42,7 +42,7 @@ or run that covers it. Bench runs are named by their plusargs (section 2).
    R9      high      Static IR drop at the top exceeds its share.           Budget split 2.5 % top and 0.5 % per partition, bumps  sign-off ``ir`` at the top (not run yet)
                                                                             given as strap points under their pads, wide M8 and
                                                                             M9 straps, a bump row over the SRAM strip.
-   R10     high      Throughput is below 16 bytes a cycle by construction.  The figure is derived (16 ``L`` + 52 + ``P`` cycles)  run ``workload`` prints
+   R10     high      Throughput is below 16 bytes a cycle by construction.  The figure is derived (16 ``L`` + 89 cycles)          run ``workload`` prints
                                                                             and the goal is 15.5 on sequences of 256 or more.      ``kv_bytes_per_cycle``
    R11     medium    No horizontal top layer crosses a partition, so the    A channel on the east notch edge for the ``kv_``       global route of the top on the partition
                      ``kv_`` pins and lane 3's buses have no room.          buffers, ``sl_`` copies beside the lanes, lane pins    abstracts

@@ -80,8 +80,9 @@ paths across a partition boundary need no hold fix beyond their own.
 ================
 
 ``rst_n`` is synchronous and active low, registered at the tile input and
-again inside each level. The tile leaves reset two cycles after ``rst_n``
-rises and takes a command beat from the third. Scan is mux-D with 12 chains
+again inside each level. Interface section 7 gives the cycles in
+which the registered reset is active and the ports' behaviour on entry and
+exit. Scan is mux-D with 12 chains
 (``scan_in[11:0]`` to ``scan_out[11:0]``): chains 0 to 7 run through the four
 lanes, 8 and 9 through the stream partition, and 10 and 11 through the top.
 The scan flops have only an inverted output, so a chain may invert its data;

@@ -94,7 +94,8 @@ the lanes' shadow query store.
 ``cmd_ready`` falls, and a 2-entry skid buffer takes the beats that the
 router sent in the two cycles before it saw the fall. A beat that is held
 valid against a low ``cmd_ready`` is taken exactly once when ``cmd_ready``
-rises again.
+rises again. While ``cmd_ready`` is low the router may withdraw or change the
+beat that it offers. Only a transferred beat counts.
 
 3.2 Configuration write
 -----------------------
@@ -124,7 +125,7 @@ descriptor when the descriptor's first beat is decoded, and that copy goes
 into all of the descriptor's fetch requests and its result. A configuration
 write while a request is in flight therefore changes only requests whose
 descriptors are decoded after the write. ``CLEAR`` takes effect in the cycle
-after the beat is accepted. An unknown opcode counts one command error at its
+after the decoder takes the beat. An unknown opcode counts one command error at its
 first beat, and a misplaced ``cmd_last`` counts one where it is found. Beats
 that arrive outside a packet, such as the rest of a packet cut by a reset,
 are discarded without being counted.
@@ -259,7 +260,8 @@ next header are dropped, and ``pages_dropped`` counts the header. A dropped
 page does not retire its request, so a correct page that follows it is still
 accepted. The memory must send every beat of a page before the next header.
 A page cut short by a new header is not recovered, and only a reset clears
-the tile.
+the tile. Beats with no accepted header since the last reset or the end of
+the last page are dropped without being counted.
 
 6 Result link
 =============
@@ -271,6 +273,9 @@ A result is 66 beats: two header beats and 64 data beats. Results and the
 other responses leave in the order in which their packets were decoded.
 ``res_last`` marks the last beat of every response. ``res_valid`` stays high
 with unchanged ``res_data`` and ``res_last`` until ``res_ready`` is high.
+A response counts as sent, for ``returned`` and for the response queue, when
+its last beat enters the result output register. The status barrier of
+section 3.3 ends when the status beat is taken.
 
 The two header beats form one 256-bit header ``H`` (beat 0 is ``H[127:0]``).
 
@@ -327,9 +332,12 @@ A status read is answered by one beat with ``res_last`` set.
 
 ``rst_n`` is registered at the tile input and once more at each partition
 input, and the top's own logic takes it through two registers as well, so the
-whole tile leaves reset in one cycle, two cycles after ``rst_n`` rises. While
-the registered reset is active, ``cmd_ready``, ``req_valid`` and
-``res_valid`` are low and ingress beats are ignored. A reset clears every
+whole tile enters and leaves reset in one cycle. Counting the first cycle with
+``rst_n`` low as cycle 0, the registered reset is active from cycle 2.
+Counting the first cycle with ``rst_n`` high as cycle 0, it is active up to
+cycle 1, ingress beats are taken from cycle 2, and ``cmd_ready`` can rise in
+cycle 3. While the registered reset is active, ``cmd_ready``, ``req_valid``
+and ``res_valid`` are low and ingress beats are ignored. A reset clears every
 queue, counter and register, including ``TILE_ID``, but not the contents of
 the SRAMs.
 
@@ -348,17 +356,18 @@ resource.
 
 .. table:: Collisions
 
-   ===============================================  ==========================================================
-   Case                                             Outcome
-   ===============================================  ==========================================================
-   Configuration write during a request             the request keeps the ``TILE_ID`` copied at its decode
-   ``CLEAR`` while a status read is queued          the response shows counts from after the clear
-   Descriptor while the pending slot is full        held on ``cmd_ready`` until the pending descriptor runs
-   Packet while the response queue is full          held on ``cmd_ready`` until a response is sent
-   Header that does not match the oldest request    dropped with its beats, ``pages_dropped`` + 1
-   Page with no request outstanding                 dropped with its beats, ``pages_dropped`` + 1
-   Tags in flight at a reset                        software keeps them unused until their pages are gone
-   Two descriptors with one tag                     allowed when the first has no pages in flight
-   Result stall (``res_ready`` low)                 the result buffer fills, then the issue of later sequences waits
-   Fetch request stall (``req_ready`` low)          later fetch requests wait in order
-   ===============================================  ==========================================================
+   ============================================================================  =============================================================================
+   Case                                                                          Outcome
+   ============================================================================  =============================================================================
+   Configuration write during a request                                          the request keeps the ``TILE_ID`` copied at its decode
+   ``CLEAR`` or ``TILE_ID`` write after a status read                            held until the status response is sent, which shows the values from before it
+   Descriptor while the pending slot is full                                     held on ``cmd_ready`` until the pending descriptor runs
+   Packet while the response queue is full                                       held on ``cmd_ready`` until a response is sent
+   Header that does not match the oldest request                                 dropped with its beats, ``pages_dropped`` + 1
+   Page with no request outstanding                                              dropped with its beats, ``pages_dropped`` + 1
+   Header dropped within five cycles before a ``CLEAR`` beat or a status sample  counted before or after it (order free)
+   Tags in flight at a reset                                                     software keeps them unused until their pages are gone
+   Two descriptors with one tag                                                  allowed when the first has no pages in flight
+   Result stall (``res_ready`` low)                                              the result buffer fills, then the issue of later sequences waits
+   Fetch request stall (``req_ready`` low)                                       later fetch requests wait in order
+   ============================================================================  =============================================================================

@@ -111,7 +111,7 @@ zero the score is zero. Otherwise the base-2 score in units of ``2^-8`` is
     ``T = sat20( floor( D * (+-P) * 2^(X - 278) ) )``
 
 where ``sat20`` clamps to the 20-bit signed range -2^19 to 2^19 - 1. For
-``X`` > 278 the product is shifted left and saturates unless it is zero. For
+``X`` > 278 the product is shifted left. For
 278 - ``X`` >= 63 the result is 0 for a product of zero or more and -1
 otherwise.
 
