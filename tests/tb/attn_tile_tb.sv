@@ -879,8 +879,6 @@ module attn_tile_tb;
       fail("reset_ports: req_valid fell while req_ready was low");
     port_reset("fetch request held on req_ready");
     port_settle();
-
-    finish_run();
   endtask
 
   initial begin
@@ -888,6 +886,7 @@ module attn_tile_tb;
     if (case_name == "reset_ports") begin
       if (!finishing)
         run_reset_ports();
+      finish_run();
     end
     else begin
       if (!finishing)

@@ -34,9 +34,12 @@ module fetch_tb;
 
   always #0.5 clk = ~clk;
 
+  // In the tile port_clear_n falls a cycle before rst_n (the tile bench's
+  // run reset_ports checks that); here both are the bench's reset.
   tile_fetch dut (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .port_clear_n          (rst_n),
     .push                  (push),
     .push_tag              (push_tag),
     .push_tile             (push_tile),
