@@ -788,7 +788,7 @@ module attn_tile_tb;
     while (!cmd_ready) begin
       @(tick);
       if (++waited > PORT_WAIT_LIMIT) begin
-        fatal("reset_ports: cmd_ready stays low");
+        fail("reset_ports: cmd_ready stays low");
         return;
       end
     end
@@ -806,87 +806,91 @@ module attn_tile_tb;
     while (!cmd_ready || req_valid || res_valid) begin
       @(tick);
       if (++waited > PORT_WAIT_LIMIT) begin
-        fatal("reset_ports: the tile does not become idle");
+        fail("reset_ports: the tile does not become idle");
         return;
       end
     end
     repeat (8) @(tick);
   endtask
 
+  // The run is a process of its own, and its three parts share one body,
+  // so that the bench's main process stays as small as before.
+  bit ports_go = 1'b0;
+
   task automatic run_reset_ports();
-    logic [63:0] clear_word;
-    logic [63:0] status_word;
-    logic [63:0] descriptor_word;
+    string       part_name[3];
+    logic [63:0] word;
+    int          beats;
     int          waited;
 
-    directed        = 1'b1;
-    clear_word      = (64'h1 << 60) | (64'h01 << 52);
-    status_word     = (64'h2 << 60) | (64'h5a << 52);
-    // tag 0x5b, L 64, no window, handle 0x00123
-    descriptor_word = (64'h3 << 60) | (64'h5b << 52) | (64'd64 << 36) | 64'h00123;
+    directed     = 1'b1;
+    part_name[0] = "command beat in every cycle";
+    part_name[1] = "result beat held on res_ready";
+    part_name[2] = "fetch request held on req_ready";
     $display("BENCH INFO case reset_ports: ports on entry to a reset, %0d cycles low", PORT_RESET_LOW);
 
     rst_n = 1'b0;
     repeat (FIRST_RESET) @(tick);
     rst_n = 1'b1;
-    port_settle();
 
-    // 1: CLEAR beats offered in every cycle, from before the reset
-    cmd_valid = 1'b1;
-    cmd_first = 1'b1;
-    cmd_last  = 1'b1;
-    cmd_data  = clear_word;
-    for (int c = 0; c < 8; c++) begin
-      if (cmd_valid && cmd_ready)
-        cmd_sent++;
-      @(tick);
-    end
-    port_reset("command beat in every cycle");
-    port_settle();
+    for (int part = 0; part < 4 && !finishing; part++) begin
+      port_settle();
+      if (part == 3)
+        break;
 
-    // 2: a status response held on res_ready
-    res_ready = 1'b0;
-    port_send(1'b1, 1'b1, status_word);
-    waited = 0;
-    while (!res_valid) begin
-      @(tick);
-      if (++waited > PORT_WAIT_LIMIT) begin
-        fatal("reset_ports: no status response");
-        return;
+      if (part == 0) begin
+        // CLEAR beats offered in every cycle, from before the reset
+        cmd_valid = 1'b1;
+        cmd_first = 1'b1;
+        cmd_last  = 1'b1;
+        cmd_data  = (64'h1 << 60) | (64'h01 << 52);
+        for (int c = 0; c < 8; c++) begin
+          if (cmd_valid && cmd_ready)
+            cmd_sent++;
+          @(tick);
+        end
       end
-    end
-    repeat (4) @(tick);
-    if (!res_valid)
-      fail("reset_ports: res_valid fell while res_ready was low");
-    port_reset("result beat held on res_ready");
-    port_settle();
-
-    // 3: a fetch request held on req_ready
-    req_ready = 1'b0;
-    port_send(1'b1, 1'b0, descriptor_word);
-    for (int i = 1; i < 66; i++)
-      port_send(1'b0, i == 65, 64'(i));
-    waited = 0;
-    while (!req_valid) begin
-      @(tick);
-      if (++waited > PORT_WAIT_LIMIT) begin
-        fatal("reset_ports: no fetch request");
-        return;
+      else begin
+        // part 1: a status read (tag 0x5a), its response held on res_ready;
+        // part 2: a descriptor (tag 0x5b, L 64, no window, handle 0x00123),
+        // its first fetch request held on req_ready
+        res_ready = part != 1;
+        req_ready = part != 2;
+        beats     = part == 1 ? 1 : 66;
+        for (int i = 0; i < beats; i++) begin
+          if (i == 0)
+            word = part == 1 ? (64'h2 << 60) | (64'h5a << 52)
+                             : (64'h3 << 60) | (64'h5b << 52) | (64'd64 << 36) | 64'h00123;
+          else
+            word = 64'(i);
+          port_send(i == 0, i == beats - 1, word);
+        end
+        waited = 0;
+        while (part == 1 ? !res_valid : !req_valid) begin
+          @(tick);
+          if (++waited > PORT_WAIT_LIMIT) begin
+            fail($sformatf("%s: nothing to hold", part_name[part]));
+            return;
+          end
+        end
+        repeat (4) @(tick);
+        if (part == 1 ? !res_valid : !req_valid)
+          fail($sformatf("%s: the held beat was withdrawn", part_name[part]));
       end
+      port_reset(part_name[part]);
     end
-    repeat (4) @(tick);
-    if (!req_valid)
-      fail("reset_ports: req_valid fell while req_ready was low");
-    port_reset("fetch request held on req_ready");
-    port_settle();
   endtask
+
+  initial begin
+    wait (ports_go);
+    run_reset_ports();
+    finish_run();
+  end
 
   initial begin
     read_settings();
     if (case_name == "reset_ports") begin
-      if (!finishing)
-        run_reset_ports();
-      finish_run();
+      ports_go = 1'b1;
     end
     else begin
       if (!finishing)
