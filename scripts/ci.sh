@@ -51,6 +51,10 @@ step unit_lane   tests/unit/lane/run.sh
 step unit_stream tests/unit/stream/run.sh
 step unit_fetch  make -C tests/unit/fetch
 
+# The tile bench's run that the sign-off bench, at its limit of twelve
+# runs, does not carry: the ports on entry to a reset
+step tile_reset_ports tests/tb/run.sh reset_ports
+
 # ---------------------------------------------------------------------
 # Sign-off: function and coverage at every level, mutants on the tile
 # ---------------------------------------------------------------------
