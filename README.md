@@ -125,7 +125,7 @@ Python 3 with NumPy and pytest.
 | Command                    | What it does                                                |
 |----------------------------|-------------------------------------------------------------|
 | `scripts/ci.sh`            | the checks of every landing (the test command of CI)        |
-| `tests/tb/run.sh`          | the tile testbench on the RTL, all twelve runs              |
+| `tests/tb/run.sh`          | the tile testbench on the RTL, all thirteen runs            |
 | `make place`               | every level through global placement                        |
 | `make check-floorplan`     | holds the placed levels to the floorplan and scan targets   |
 | `make finish`              | every level to GDS; the tile reads the views of `make abstract-lane abstract-stream` |
