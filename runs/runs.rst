@@ -73,6 +73,13 @@ tile the partitions too. The following table gives the runs in order.
    eleventh-pass             stream       sign-off        +21.6 ps   0           +5.3 ps      0          0           17,356 um2
    eleventh-pass             lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,050 um2
    eleventh-pass             tile         sign-off        +16.2 ps   0           +5.5 ps      0          0           72,587 um2
+   twelfth-pass              lane         sign-off        +9.5 ps    0           +4.8 ps      0          0           6,010 um2
+   twelfth-pass              stream       sign-off        +16.5 ps   0           +5.6 ps      0          0           17,744 um2
+   twelfth-pass              lane (ECO)   sign-off        +12.0 ps   0           +4.3 ps      0          0           6,050 um2
+   twelfth-pass              tile         sign-off        +19.5 ps   0           +2.5 ps      0          0           72,605 um2
+   twelfth-pass              tile (ECO)   sign-off        +21.7 ps   0           +2.5 ps      0          0           72,605 um2
+   twelfth-pass (2nd build)  lane         detailed route  not read   not read    not read     0          not ended   not kept
+   twelfth-pass (2nd build)  stream       detailed route  not read   not read    not read     0          not ended   not kept
    ========================  ===========  ==============  =========  ==========  ===========  =========  ==========  ===========
 
 The slack of ``lane-route`` and ``stream-route`` is that of their global
@@ -133,6 +140,16 @@ xp67 gates, so that its starting utilization met 52 % (51.8 %), and ran
 ECO'd lane signed off as before, the stream failed on static IR drop,
 clock slew and port skew, and the tile failed on its levels check alone,
 which reads the stream's verdict.
+The twelfth (``twelfth-pass``) took the stream back to the settings of
+release 1.0 and carried the reset fix of the top's port handshakes. Its
+``make signoff``, started from a clone of ``d76f01f`` into an empty build
+folder, was stopped by the end of a session during the tile's detailed
+route and resumed by ``make signoff`` in a new clone with the same flow
+inputs; a second build from an empty folder was stopped by hand in the
+partitions' detailed route. All five
+configurations signed off on the resumed build, with flat timing of both
+tiles, the four-state check, the scan flush and the clock report passing;
+the stream's starting utilization stays a listed miss.
 
 Each record gives the command lines that matter. A layout picture of a
 database is made with ``flow/picture.py`` from the level's final database:

@@ -47,29 +47,29 @@ attn_stream,wire_length_um,435183
 attn_tile,bench_cycles,30559
 attn_tile,bench_kv_bytes_per_cycle,15.585
 attn_tile,bench_kv_bytes_per_cycle_l64,14.721
-attn_tile,cell_area_um2,3449.22
+attn_tile,cell_area_um2,3454.18
 attn_tile,core_area_um2,95070.2
 attn_tile,die_area_um2,95368.6
 attn_tile,excepted_endpoints,0
 attn_tile,exceptions,2
-attn_tile,hold_slack_ns,0.005007
+attn_tile,hold_slack_ns,0.002474
 attn_tile,period_ns,1
-attn_tile,power_mw,276.947
-attn_tile,setup_slack_ns,0.021238
-attn_tile,synth_cells,12951
+attn_tile,power_mw,276.888
+attn_tile,setup_slack_ns,0.019459
+attn_tile,synth_cells,12950
 attn_tile,timed_endpoints,26716
-attn_tile,wire_length_um,246620
+attn_tile,wire_length_um,245919
 attn_tile_eco,bench_cycles,30559
 attn_tile_eco,bench_kv_bytes_per_cycle,15.585
-attn_tile_eco,cell_area_um2,3449.22
+attn_tile_eco,cell_area_um2,3454.18
 attn_tile_eco,core_area_um2,95070.2
 attn_tile_eco,die_area_um2,95368.6
 attn_tile_eco,excepted_endpoints,0
 attn_tile_eco,exceptions,2
-attn_tile_eco,hold_slack_ns,0.004979
+attn_tile_eco,hold_slack_ns,0.002474
 attn_tile_eco,period_ns,1
-attn_tile_eco,power_mw,277.039
-attn_tile_eco,setup_slack_ns,0.021374
-attn_tile_eco,synth_cells,12951
+attn_tile_eco,power_mw,276.981
+attn_tile_eco,setup_slack_ns,0.021673
+attn_tile_eco,synth_cells,12950
 attn_tile_eco,timed_endpoints,26716
-attn_tile_eco,wire_length_um,246620
+attn_tile_eco,wire_length_um,245919
